@@ -1,0 +1,239 @@
+Hualien-SRE relayout engine specification
+=========================================
+
+The relayout engine converts compressed MSAA color surfaces from one layout to
+another, one 8x4-pixel tile at a time, without expanding samples. It sits in
+the copy front end of a client GPU, which carries two of them. It converts
+between the fragment-mask encodings, the sample counts (2x, 4x, 8x) and the
+tiling modes defined below, keeps only the fragments that some sample still
+points at, and packs the destination tiles one after another.
+
+Software hands the engine descriptors on a 128-bit port. Each names a source
+and a destination surface and a run of tiles. The top splits a descriptor
+into groups of four tiles and hands each group to one of eight identical
+slices, which read the tiles through their own lane of the memory fabric,
+convert them and write them back through the same lane. The ports, the
+descriptor, the metadata word and the registers are specified in the interface
+document.
+
+Surfaces and tiles
+------------------
+
+Color is 32 bits a fragment. A tile holds 32 pixels, and each pixel of an Sx
+surface has S samples, each of which points at one of the pixel's fragments.
+A tile with F fragments keeps F fragment planes. Plane k holds fragment k of
+every pixel: 128 B, or eight 128-bit words of four pixels each.
+
+A surface is a metadata array, one 32-bit word a tile at the surface base,
+and a data area. A tile's data is its fragment mask, padded to whole 16 B
+words, followed by its F planes. The metadata word gives the data's offset in
+16 B units above the surface base and the fragment count, so any tile can be
+read without the ones before it. Within a group of four tiles the data is
+packed: tile t+1 starts where tile t ends.
+
+Tiling modes
+------------
+
+A tiling mode fixes which pixel sits at each pixel index p = 4w + i, where w
+(0 to 7) is the word within a plane and i (0 to 3) is the 32-bit slot within
+the word. x runs from 0 to 7 and y from 0 to 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - code
+     - mode
+     - pixel of word w, slot i
+   * - 0
+     - rows
+     - x = 4 (w mod 2) + i, y = w / 2
+   * - 1
+     - quads
+     - x = 2 (w mod 4) + (i mod 2), y = 2 (w / 4) + i / 2
+   * - 2
+     - blocks
+     - x = 4 (w / 2 mod 2) + i, y = 2 (w / 4) + w mod 2
+
+Each 4x2-pixel block (x from 4bx, y from 2by) fills exactly two whole words
+in every mode. In rows these are words 4by + bx and 4by + bx + 2, in quads
+4by + 2bx and 4by + 2bx + 1, and in blocks 4by + 2bx and 4by + 2bx + 1. The
+crossbar can therefore convert one block at a time between any two modes,
+reading two words of each source plane and writing two of each destination
+plane.
+
+Fragment masks
+--------------
+
+The mask holds one pointer for every sample, pixel by pixel in pixel-index
+order and sample by sample within a pixel. Sample j of pixel p sits at bit
+(pS + j)W of the mask, least significant bit first. Bit n of the mask is bit
+n mod 128 of mask word n / 128. Bits above 32SW in the last word are 0 when
+written and ignored when read.
+
+The pointer width W follows the surface's encoding:
+
+- packed: W = ceil(log2 F), so 0, 1, 2 or 3 bits for 1, 2, 3 to 4 and 5 to 8
+  fragments. A one-fragment tile has no mask.
+- fixed: W = log2 S, so 1, 2 or 3 bits for 2x, 4x and 8x.
+
+The mask takes ceil(SW / 4) words, and a tile takes that plus 8F words.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - mask words
+     - F = 1
+     - F = 2
+     - F = 3, 4
+     - F = 5 to 8
+     - fixed
+     - largest tile
+   * - 2x
+     - 0
+     - 1
+     - 1
+     - 2
+     - 1
+     - 17
+   * - 4x
+     - 0
+     - 1
+     - 2
+     - 3
+     - 2
+     - 34
+   * - 8x
+     - 0
+     - 2
+     - 4
+     - 6
+     - 6
+     - 70
+
+The largest tile, 8x with eight fragments, is 70 words. A four-fragment 8x
+tile in packed encoding is 36 words.
+
+A pointer whose value is F or more is out of range and is read as fragment 0.
+Such a tile is otherwise converted normally. A fragment count above S is
+allowed in the data but flagged in the metadata check (interface document,
+metadata word).
+
+Conversion of a tile
+--------------------
+
+Let the source have Ss samples and Fs fragments, and the destination Sd
+samples.
+
+1. Samples. Destination sample j of a pixel takes the pointer of source
+   sample floor(j Ss / Sd). Going from 8x to 2x keeps samples 0 and 4; going
+   from 2x to 8x gives samples 0 to 3 the pointer of source sample 0 and
+   samples 4 to 7 that of source sample 1.
+2. Referenced set. R(p) is the set of fragments that pixel p's destination
+   samples point at, and n(p) its size. Every pixel has n(p) of at least 1.
+3. New indices. Fragment f of R(p) becomes fragment r, where r is the number
+   of members of R(p) below f. Each destination pointer is rewritten so.
+4. Fragment count. The destination tile has Fd = max n(p) fragments over its
+   32 pixels, and destination plane k holds, for each pixel, its fragment of
+   new index k. A pixel with n(p) of k or less has 0 in plane k.
+5. Mask. The destination mask is written in the destination encoding, with W
+   taken from Fd (packed) or Sd (fixed).
+6. Size. The tile's destination size is its mask words plus 8 Fd words.
+
+Example: an 8x source pixel with pointers 2 2 5 5 5 2 2 2 and Fs = 6 goes to
+4x. Destination samples 0 to 3 take source samples 0, 2, 4 and 6, so the
+pointers are 2 5 5 2. R(p) = {2, 5}, fragment 2 becomes 0 and 5 becomes 1,
+and the new pointers are 0 1 1 0. Plane 0 of the destination holds the
+pixel's source fragment 2, and plane 1 its fragment 5. If every other pixel
+keeps at most two fragments, Fd = 2, and in packed 4x encoding the mask is one
+word.
+
+The destination metadata word gets the tile's granted offset, Fd - 1 and
+code 0.
+
+Destination offsets
+-------------------
+
+The destination data area is packed in tile order: each tile's base is the
+previous tile's base plus its size. The allocator in the top holds the running
+offset. A descriptor with continue = 0 starts it at dst_start x 256. One with
+continue = 1 starts where the previous accepted descriptor ended, which lets a
+surface be converted by several descriptors in turn. DST_OFFSET gives the
+running offset, so software can read the size of what was written. The offset
+wraps modulo 2^24.
+
+Order between descriptors
+-------------------------
+
+Descriptors start in the order in which they were accepted, and their tiles
+are granted offsets in tile order. Their fabric reads and writes may overlap
+otherwise, so a descriptor that reads what an earlier one writes must have
+wait = 1. The engine then starts it only after every earlier descriptor has
+finished, with all its write responses back.
+
+Operation
+---------
+
+The dispatcher takes descriptors from an eight-entry queue while CTRL.ENABLE
+is 1. It checks each and drops an illegal one. It splits a descriptor into
+runs, one for each aligned group of four tile indices that the descriptor
+touches, so a descriptor that starts or ends inside a group gives a shorter
+first or last run. Runs go to the slices in rotation, continuing across
+descriptors, and the dispatcher waits for the next slice in rotation to have
+room. A slice holds two waiting runs. At most four descriptors are in flight.
+The dispatcher tells the allocator which slice holds each run, in order.
+
+A slice reads a run's four metadata words in one beat, then the run's data,
+from the first tile's offset to the end of the last, in requests of up to 32
+beats. It reads the next run's metadata while it works on the current one, so
+that its data reads can follow without a fabric round trip. The data arrives
+in the source ring, src_buf, whose 128 words are reserved for each beat before
+it is requested. fmask_dec reads each tile's mask words from the ring and
+decodes PIXELS_PER_CYCLE pixels a cycle, and frag_remap finds each pixel's
+referenced set and new pointers and the tile's fragment count. The slice then
+reports the tile's size to the allocator. fmask_enc writes the destination
+mask into the destination ring, dst_buf, and the crossbar reads the source
+planes block by block and writes the destination planes there at one word a
+cycle. Each source word is freed once it has been read for the last time.
+
+The allocator grants bases in tile order, one a cycle over the engine. A slice
+holds a tile's base at most five cycles after reporting its size when no
+earlier tile is pending. lane_tx then writes the tile's data from dst_buf in
+requests of up to 32 beats, merging consecutive tiles of a run, and once all
+the run's bases are granted the slice writes the run's metadata words in one
+beat with byte enables for the tiles of the run. A run is done when all its
+write responses have returned.
+
+The rings hold about two tiles of 36 words each, so for ordinary tiles a
+slice can report a size while the tile before it still waits for its base.
+When a run's source data exceeds 192 words (tiles averaging over 48 words,
+such as eight-fragment 8x tiles), the last tile's mask would lie beyond what
+the rings can hold before the run's first base arrives, and the slices would
+wait on each other in turn. Such a run is fetched in two passes: the slice
+first reads each tile's mask words alone and reports all sizes from them, then
+reads the run's data and converts it. This costs at most 24 extra beats for a
+280-word run.
+
+Status and errors
+-----------------
+
+Illegal descriptors are dropped (DESC_ERR) and illegal source metadata words
+are converted as written (META_ERR), as the interface document states.
+Out-of-range sample pointers are read as fragment 0. The slice keeps the
+registered out-of-range indication of its decoder (ptr_range_err in
+fmask_dec) as a named net, so that a later revision can make PTR_ERR sticky
+from it with a few spare gates. In this revision the slice's stat_ptr_err is
+driven by a kept tie cell through the top to its register bit.
+
+Performance
+-----------
+
+The engine moves 128 B a cycle each way. A slice turns a four-fragment 8x
+tile in about 40 cycles, because the lane carries about 37 beats of it each
+way, and each of the two ring ports is busy 36 of every 40 cycles. With all
+eight slices busy that is about 118 B a cycle each way. The testbench's
+fabric returns the first beat of a read 64 cycles after the request and then
+one beat a cycle on each lane, and its sustained workload prints tile_cycles,
+the mean cycles between tile completions in one slice, which must be at most
+40.
