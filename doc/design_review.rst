@@ -1,0 +1,160 @@
+Design review of the relayout engine
+====================================
+
+The plan was reviewed before design work by reviewers who had no part in it
+and who worked concrete cases through it. A second review of the plan followed
+later on the same terms. Each finding below held for the plan, and the table
+gives the fix and the test or run that covers it. Where a test is named, its
+state is in runs/ and in the README, not here.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 28 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - The hub holds fab_wr_ready low on one lane for 50 cycles. A single
+       band register holds one beat, the stop reaches lane_tx two cycles
+       later, and the beats sent meanwhile are lost.
+     - fab_coll keeps a four-beat skid FIFO on each write lane and returns
+       its free entries to lane_tx as credits. Read returns are never
+       back-pressured, because req_gen reserves ring space for every beat.
+     - Bench run stalls: long and random stalls on single lanes while the
+       others stream.
+   * - R2
+     - high
+     - Packed planes with no offset in the metadata: tile 9's data starts
+       after the summed sizes of tiles 0 to 8, which no unit holds.
+     - The metadata word holds the data offset, fragment count and code.
+       The destination word is written once the base is granted.
+     - Bench run mixed: converting a surface that the engine wrote, with
+       mixed fragment counts.
+   * - R3
+     - high
+     - A single mask buffer beside fmask_dec frees only after decode, so each
+       tile waits a fabric round trip, about 80 cycles against 40.
+     - Masks travel with the planes in the source ring and are read from
+       src_buf.
+     - Bench run workload: tile_cycles at most 40.
+   * - R4
+     - medium
+     - One-fragment 4x tiles take three requests each way, so eight slices
+       need 2.2 requests a cycle on a channel that takes one.
+     - Slices take groups of four tiles, read the metadata in one beat and
+       the data as one span, and merge writes into requests of up to 32
+       beats.
+     - Bench run small: read_bytes_per_cycle.
+   * - R5
+     - medium
+     - irq from a core-domain register with a 1.0 ns budget on axil_clk
+       fails by 91 ps when launched on an odd clk edge.
+     - irq comes from a register on axil_clk in axil_front.
+     - Sign-off timing of irq in func mode. Bench run errors checks irq
+       within one axil_clk cycle of its status.
+   * - R6
+     - high
+     - A core reset alone leaves read beats outstanding on a lane. They
+       arrive after the reset and are taken as the next tile's data.
+     - rst_n also resets the hub's side of the fabric port, which drops
+       outstanding reads, open bursts and pending responses.
+     - Bench run core_reset: reset with reads and bursts open, then a
+       descriptor in the first cycle after.
+   * - R7
+     - high
+     - The AXI front saw a core reset through a two-flop synchronizer and
+       accepted a write while the registers were already in reset.
+     - No synchronizer between the related clocks. The front reads the core
+       reset chain over timed paths, and the chain warns it an axil_clk edge
+       early. An access held across the reset gets SLVERR.
+     - Bench run reset_edges. Sign-off crossings with only the two reset
+       pins asynchronous.
+   * - R8
+     - medium
+     - Scan-flop area was left out, so the slice would be at 62%, not 53%.
+     - Slice area derived with flops at 0.3645 um2 and recomputed from the
+       first synthesis.
+     - First synthesis cell and area report, and utilization at placement.
+   * - R9
+     - medium
+     - 128 mW of SRAM over the engine with point feeds 40 um apart reads
+       about 2.6% of drop, above a 2.0% share.
+     - 0.5% in the slice and 2.5% in the engine. Bumps are modelled as
+       points under their pads.
+     - Sign-off ir at both levels and an early IR run of the engine grid.
+   * - R10
+     - medium
+     - 150 ps of planned slice insertion is below what 5,000 gated sinks
+       need at SS (about 207 ps), so the top would be balanced wrongly.
+     - Plan 210 ps in the slice and 410 ps flat, balanced to the slice's
+       Liberty latency.
+     - Own insertion and skew script at each level and flat, after the
+       clock tree.
+   * - R11
+     - none
+     - desc_ready was said to miss its 450 ps budget once 350 ps of
+       insertion is added.
+     - None needed. Budgets count from the mean clock arrival, so the
+       insertion cancels.
+     - Sign-off timing: sdc check and slack on desc_ready.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 28 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - high
+     - Eight-fragment 8x tiles are 70 words. A slice cannot reach its fourth
+       tile's mask before its first base arrives, because the rings hold
+       under two such tiles, so each run waits for the one before and the
+       engine moves about a third of the required rate.
+     - A run whose source data exceeds 192 words is fetched in two passes:
+       the masks alone first, so that all four sizes are reported, then the
+       data.
+     - Bench run large: sustained eight-fragment 8x tiles with the rate
+       figures.
+   * - S2
+     - high
+     - A surface converted by two descriptors: the plan did not say where a
+       descriptor's first base comes from, so the second either overwrote
+       the first's data or a new surface continued at an old offset.
+     - The descriptor's continue bit selects the previous descriptor's final
+       offset or dst_start.
+     - Bench run mixed: a surface split over two descriptors.
+   * - S3
+     - high
+     - A descriptor that reads what the one ahead of it writes could fetch
+       metadata before it was written, and convert stale data silently.
+     - The descriptor's wait bit holds it until every earlier descriptor has
+       finished, write responses included. Order is otherwise free.
+     - Bench run mixed: dependent descriptors back to back.
+   * - S4
+     - medium
+     - A sample pointer at or above the fragment count had no defined
+       result, so the crossbar could write stale data or hang.
+     - Such a pointer is read as fragment 0. fmask_dec keeps a registered
+       out-of-range flag as a named net for the later sticky bit.
+     - Bench run errors: out-of-range pointers.
+   * - S5
+     - medium
+     - The engine's IR analysis had no stated current for the slices, which
+       carry all 32 SRAMs, so it could pass on the top's own cells alone.
+     - The engine's sign-off takes each slice's power from the slice's own
+       workload run, which includes 4 mW for each SRAM. The total engine
+       current is to be checked against the sum of both levels.
+     - Sign-off ir of the engine, after routing.
