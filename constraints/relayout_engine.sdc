@@ -34,6 +34,8 @@ if {$mode eq "shift"} {
 }
 
 # Drive and load
+# A session that writes timing views sets SDC_TIMING_MODEL=1 to leave the
+# drivers out, because write_timing_model would count them into every arc.
 if {![info exists ::env(SDC_TIMING_MODEL)] || !$::env(SDC_TIMING_MODEL)} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
@@ -53,7 +55,7 @@ set fabric_inputs [engine_ports input fab_*]
 set fabric_outputs [engine_ports output fab_*]
 set descriptor_inputs [engine_ports input desc_*]
 set descriptor_outputs [engine_ports output desc_*]
-set axil_inputs [engine_ports input {axil_aw* axil_w* axil_b* axil_ar* axil_r*ready}]
+set axil_inputs [engine_ports input {axil_aw* axil_w* axil_b* axil_ar* axil_rready}]
 set axil_outputs [engine_ports output {axil_aw* axil_w* axil_b* axil_ar* axil_r* irq}]
 set scan_clk_inputs [engine_ports input {scan_en scan_in[*]}]
 set scan_clk_outputs [engine_ports output scan_out[*]]

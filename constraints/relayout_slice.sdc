@@ -26,6 +26,8 @@ if {$mode eq "shift"} {
 }
 
 # Drive and load
+# A session that writes timing views sets SDC_TIMING_MODEL=1 to leave the
+# drivers out, because write_timing_model would count them into every arc.
 if {![info exists ::env(SDC_TIMING_MODEL)] || !$::env(SDC_TIMING_MODEL)} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
