@@ -1,0 +1,16 @@
+// Two-flop synchronizer
+
+module sync_2ff (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  logic first_stage;
+
+  always_ff @(posedge clk) begin
+    first_stage <= d;
+    q <= first_stage;
+  end
+
+endmodule
