@@ -28,8 +28,10 @@ A surface is a metadata array, one 32-bit word a tile at the surface base,
 and a data area. A tile's data is its fragment mask, padded to whole 16 B
 words, followed by its F planes. The metadata word gives the data's offset in
 16 B units above the surface base and the fragment count, so any tile can be
-read without the ones before it. Within a group of four tiles the data is
-packed: tile t+1 starts where tile t ends.
+read without the ones before it. Within an aligned group of four tiles the
+data is packed: tile t+1 starts where tile t ends. The engine reads a group's
+source data as one span from the first tile's offset, so a source whose group
+is not packed is outside this specification.
 
 Tiling modes
 ------------
@@ -161,7 +163,9 @@ offset. A descriptor with continue = 0 starts it at dst_start x 256. One with
 continue = 1 starts where the previous accepted descriptor ended, which lets a
 surface be converted by several descriptors in turn. DST_OFFSET gives the
 running offset, so software can read the size of what was written. The offset
-wraps modulo 2^24.
+wraps modulo 2^24, while a tile's data is written at continuous addresses from
+its base. A continued descriptor may name another dst_base, and its first
+tile's offset then applies to that base.
 
 Order between descriptors
 -------------------------
@@ -219,7 +223,9 @@ Status and errors
 -----------------
 
 Illegal descriptors are dropped (DESC_ERR) and illegal source metadata words
-are converted as written (META_ERR), as the interface document states.
+are converted as written (META_ERR), as the interface document states. Only
+the metadata words of the tiles that a run converts are checked, not the
+other words of its metadata beat.
 Out-of-range sample pointers are read as fragment 0. The slice keeps the
 registered out-of-range indication of its decoder (ptr_range_err in
 fmask_dec) as a named net, so that a later revision can make PTR_ERR sticky
