@@ -1,0 +1,85 @@
+// Destination ring: two SRAMs side by side, write port shared by xbar and fmask_enc
+//
+// The crossbar has the write port first. Read data for lane_tx comes back in
+// the third cycle after the request.
+
+module dst_buf (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  input  logic         cross_request,
+  input  logic [6:0]   cross_address,
+  input  logic [127:0] cross_data,
+
+  input  logic         mask_request,
+  input  logic [6:0]   mask_address,
+  input  logic [127:0] mask_data,
+  output logic         mask_grant,
+
+  input  logic         read_request,
+  input  logic [6:0]   read_address,
+  output logic         read_return,
+  output logic [127:0] read_data
+);
+
+  // Write arbitration and input registers
+  logic         write_enable;
+  logic [6:0]   write_address;
+  logic [127:0] write_data;
+
+  assign mask_grant = mask_request && !cross_request;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_enable <= 1'b0;
+    end else begin
+      write_enable <= cross_request || mask_request;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_address <= cross_request ? cross_address : mask_address;
+    write_data <= cross_request ? cross_data : mask_data;
+  end
+
+  // Read input registers
+  logic       read_enable;
+  logic [6:0] read_address_q;
+  logic       read_array;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_enable <= 1'b0;
+      read_array <= 1'b0;
+      read_return <= 1'b0;
+    end else begin
+      read_enable <= read_request;
+      read_array <= read_enable;
+      read_return <= read_array;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_address_q <= read_address;
+  end
+
+  // Macros
+  logic [127:0] array_data;
+
+  for (genvar half = 0; half < 2; half++) begin : g_half
+    sram_1r1w_128x64 u_sram (
+      .clk           (clk),
+      .read_enable   (read_enable),
+      .read_address  (read_address_q),
+      .read_data     (array_data[64*half +: 64]),
+      .write_enable  (write_enable),
+      .write_address (write_address),
+      .write_data    (write_data[64*half +: 64])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    read_data <= array_data;
+  end
+
+endmodule
