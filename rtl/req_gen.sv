@@ -1,0 +1,568 @@
+// Run table and fabric requests
+//
+// Runs from the dispatcher wait in a table of four until their last write
+// response. For each run we read its metadata beat a round trip ahead, plan
+// the tiles from it, request the data span in pieces of up to 32 beats
+// against source ring credits, and hand tile records to the decoder. A run
+// whose span exceeds 192 words first fetches every tile's mask alone. On the
+// write side, each granted tile adds to its run's destination span, which is
+// written in pieces of up to 32 beats, followed by the metadata beat.
+
+module req_gen (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // runs
+  input  logic         run_valid,
+  output logic         run_ready,
+  input  logic [97:0]  run_data,
+  output logic         run_done,
+  output logic [1:0]   run_done_tag,
+  output logic         idle,
+
+  // read requests
+  output logic         rq_valid,
+  input  logic         rq_ready,
+  output logic [43:0]  rq_addr,
+  output logic [4:0]   rq_len,
+
+  output logic         kind_push,
+  output logic         kind_meta,
+  output logic [4:0]   kind_length,
+  input  logic         kind_space,
+
+  input  logic         meta_valid,
+  input  logic [127:0] meta_data,
+  output logic         meta_pop,
+  output logic         meta_error,
+
+  input  logic [9:0]   src_released,
+
+  // tile records for the decoder
+  output logic         record_valid,
+  input  logic         record_ready,
+  output logic [27:0]  record,
+
+  // write requests
+  output logic         wq_valid,
+  input  logic         wq_ready,
+  output logic [43:0]  wq_addr,
+  output logic [4:0]   wq_len,
+  input  logic         wb_valid,
+
+  input  logic         grant_valid,
+  input  logic [23:0]  grant_base,
+  input  logic [6:0]   grant_size,
+  input  logic         grant_last,
+  output logic         grant_pop
+);
+
+  // Pin registers
+  logic        run_taken;
+  logic [97:0] run_word;
+  logic        response;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      run_taken <= 1'b0;
+      response <= 1'b0;
+    end else begin
+      run_taken <= run_valid && run_ready;
+      response <= wb_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    run_word <= run_data;
+  end
+
+  // Run table
+  logic [97:0] runs [4];
+  logic [1:0]  alloc_run;
+  logic [1:0]  meta_run;
+  logic [1:0]  plan_run;
+  logic [1:0]  write_run;
+  logic [1:0]  done_run;
+  logic [2:0]  held;
+  logic [2:0]  waiting;
+  logic        meta_issue;
+  logic        finish;
+
+  always_ff @(posedge clk) begin
+    if (run_taken) begin
+      runs[alloc_run] <= run_word;
+    end
+  end
+
+  // run_ready counts a transfer that may be under way in this very cycle.
+  logic [2:0] waiting_bound;
+  logic [2:0] held_bound;
+
+  assign waiting_bound = waiting + 3'(run_taken) + 3'(run_ready);
+  assign held_bound = held + 3'(run_taken) + 3'(run_ready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      alloc_run <= '0;
+      held <= '0;
+      waiting <= '0;
+      run_ready <= 1'b0;
+      idle <= 1'b0;
+    end else begin
+      if (run_taken) begin
+        alloc_run <= alloc_run + 2'd1;
+      end
+      held <= held + 3'(run_taken) - 3'(finish);
+      waiting <= waiting + 3'(run_taken) - 3'(meta_issue);
+      run_ready <= (waiting_bound < 3'd2) && (held_bound < 3'd4);
+      idle <= (held == 3'd0) && !run_taken;
+    end
+  end
+
+  // Fields of a run
+  function automatic logic [31:0] src_base(input logic [97:0] word);
+    return word[31:0];
+  endfunction
+
+  function automatic logic [31:0] dst_base(input logic [97:0] word);
+    return word[63:32];
+  endfunction
+
+  function automatic logic [17:0] group_index(input logic [97:0] word);
+    return word[91:74];
+  endfunction
+
+  // Mask words of a tile
+  function automatic logic [2:0] mask_words(input logic [4:0] format, input logic [2:0] count);
+    logic [1:0] lg;
+    logic [1:0] width;
+    logic [4:0] bits;
+    lg = format[1:0] + 2'd1;
+    if (format[2]) begin
+      width = lg;
+    end else if (count == 3'd0) begin
+      width = 2'd0;
+    end else if (count == 3'd1) begin
+      width = 2'd1;
+    end else if (count[2] == 1'b0) begin
+      width = 2'd2;
+    end else begin
+      width = 2'd3;
+    end
+    bits = {3'b0, width} << lg;
+    return 3'((bits + 5'd3) >> 2);
+  endfunction
+
+  // Source ring credits
+  logic [9:0] reserved;
+  logic [9:0] ring_used;
+  logic [7:0] ring_free;
+
+  assign ring_used = reserved - src_released;
+  assign ring_free = 8'(10'd128 - ring_used);
+
+  // Metadata requests run ahead of the plan by up to two runs.
+  logic [1:0] metas_ahead;
+
+  // Plan of the current run
+  logic        planning;
+  logic [97:0] plan_word;
+  logic [2:0]  tile_count [4];
+  logic [2:0]  tile_mask [4];
+  logic [6:0]  tile_size [4];
+  logic [23:0] tile_offset [4];
+  logic [1:0]  first;
+  logic [1:0]  last;
+  logic        prepass;
+  logic [8:0]  span;
+  logic [9:0]  ring_base;
+
+  logic        capture;
+  logic        measure;
+  logic        requests_done;
+  logic        records_done;
+  logic        finish_plan;
+
+  assign plan_word = runs[plan_run];
+  assign capture = !planning && meta_valid;
+  assign meta_pop = capture;
+
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      for (int k = 0; k < 4; k++) begin
+        tile_count[k] <= meta_data[32*k + 24 +: 3];
+        tile_mask[k] <= mask_words(plan_word[68:64], meta_data[32*k + 24 +: 3]);
+        tile_size[k] <= 7'(mask_words(plan_word[68:64], meta_data[32*k + 24 +: 3]))
+                        + {meta_data[32*k + 24 +: 3], 3'b0} + 7'd8;
+        tile_offset[k] <= meta_data[32*k +: 24];
+      end
+      first <= plan_word[93:92];
+      last <= plan_word[95:94];
+      ring_base <= reserved;
+    end
+  end
+
+  // Illegal metadata: a reserved code or more fragments than samples
+  logic [3:0] illegal;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      logic [2:0] count;
+      logic [1:0] code;
+      count = meta_data[32*k + 24 +: 3];
+      code = meta_data[32*k + 27 +: 2];
+      illegal[k] = (2'(k) >= plan_word[93:92]) && (2'(k) <= plan_word[95:94])
+                   && (code[1] || ({1'b0, count} >= (4'd2 << plan_word[65:64])));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      meta_error <= 1'b0;
+    end else begin
+      meta_error <= capture && (illegal != 4'd0);
+    end
+  end
+
+  // Span, one cycle after capture
+  always_comb begin
+    span = '0;
+    for (int k = 0; k < 4; k++) begin
+      if (2'(k) >= first && 2'(k) <= last) begin
+        span = span + 9'(tile_size[k]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      planning <= 1'b0;
+      measure <= 1'b0;
+    end else begin
+      measure <= capture;
+      if (capture) begin
+        planning <= 1'b1;
+      end else if (finish_plan) begin
+        planning <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (measure) begin
+      prepass <= (span > 9'd192);
+    end
+  end
+
+  // Read request sequence: metadata beats first, then the prepass masks and
+  // the data span of the planned run
+  logic        read_phase;
+  logic [1:0]  read_tile;
+  logic [8:0]  span_left;
+  logic [43:0] data_address;
+  logic        read_active;
+  logic        read_load;
+  logic        meta_load;
+  logic        mask_load;
+  logic        data_load;
+  logic [4:0]  data_length;
+  logic [43:0] mask_address;
+
+  assign read_active = planning && !measure && !requests_done;
+  assign data_length = (span_left > 9'd32) ? 5'd31 : 5'(span_left - 9'd1);
+  assign mask_address = {src_base(plan_word), 12'b0} + {20'b0, tile_offset[read_tile]};
+
+  assign meta_load = !rq_valid && kind_space && (waiting != 3'd0) && (metas_ahead < 2'd2);
+  assign mask_load = !rq_valid && kind_space && !meta_load && read_active && !read_phase
+                     && (tile_mask[read_tile] != 3'd0)
+                     && ({5'b0, tile_mask[read_tile]} <= ring_free);
+  assign data_load = !rq_valid && kind_space && !meta_load && read_active && read_phase
+                     && ({3'b0, data_length} + 8'd1 <= ring_free);
+  assign read_load = meta_load || mask_load || data_load;
+  assign meta_issue = meta_load;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rq_valid <= 1'b0;
+    end else if (rq_valid) begin
+      rq_valid <= !rq_ready;
+    end else begin
+      rq_valid <= read_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (meta_load) begin
+      rq_addr <= {src_base(runs[meta_run]), 12'b0} + {26'b0, group_index(runs[meta_run])};
+      rq_len <= 5'd0;
+    end else if (mask_load) begin
+      rq_addr <= mask_address;
+      rq_len <= 5'(tile_mask[read_tile] - 3'd1);
+    end else if (data_load) begin
+      rq_addr <= data_address;
+      rq_len <= data_length;
+    end
+  end
+
+  assign kind_push = read_load;
+  assign kind_meta = meta_load;
+  assign kind_length = meta_load ? 5'd0 : (mask_load ? 5'(tile_mask[read_tile] - 3'd1) : data_length);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      meta_run <= '0;
+      metas_ahead <= '0;
+      reserved <= '0;
+    end else begin
+      if (meta_load) begin
+        meta_run <= meta_run + 2'd1;
+      end
+      metas_ahead <= metas_ahead + 2'(meta_load) - 2'(capture);
+      if (mask_load) begin
+        reserved <= reserved + 10'(tile_mask[read_tile]);
+      end else if (data_load) begin
+        reserved <= reserved + 10'(data_length) + 10'd1;
+      end
+    end
+  end
+
+  // Prepass tiles without a mask need no request.
+  logic skip_mask;
+
+  assign skip_mask = read_active && !read_phase && (tile_mask[read_tile] == 3'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      requests_done <= 1'b0;
+      read_phase <= 1'b0;
+      read_tile <= '0;
+      span_left <= '0;
+    end else if (measure) begin
+      requests_done <= 1'b0;
+      read_phase <= !(span > 9'd192);
+      read_tile <= first;
+      span_left <= span;
+    end else begin
+      if (mask_load || skip_mask) begin
+        read_tile <= read_tile + 2'd1;
+        if (read_tile == last) begin
+          read_phase <= 1'b1;
+        end
+      end
+      if (data_load) begin
+        span_left <= span_left - 9'(data_length) - 9'd1;
+        if (span_left <= 9'd32) begin
+          requests_done <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (measure) begin
+      data_address <= {src_base(plan_word), 12'b0} + {20'b0, tile_offset[first]};
+    end else if (data_load) begin
+      data_address <= data_address + 44'(data_length) + 44'd1;
+    end
+  end
+
+  // Tile records: prepass masks, then the tiles themselves
+  logic [27:0] records [8];
+  logic [2:0]  record_head;
+  logic [2:0]  record_tail;
+  logic [3:0]  record_count;
+  logic        record_phase;
+  logic [1:0]  record_tile;
+  logic [9:0]  record_start;
+  logic        record_push;
+  logic [27:0] record_word;
+
+  assign record_push = planning && !measure && !records_done && (record_count < 4'd8);
+  assign record_word = {record_phase,
+                        !(record_phase && prepass),
+                        record_tile == last,
+                        record_tile,
+                        plan_word[73:69],
+                        plan_word[68:64],
+                        tile_count[record_tile],
+                        record_start};
+
+  always_ff @(posedge clk) begin
+    if (record_push) begin
+      records[record_tail] <= record_word;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      records_done <= 1'b0;
+      record_phase <= 1'b0;
+      record_tile <= '0;
+      record_head <= '0;
+      record_tail <= '0;
+      record_count <= '0;
+    end else begin
+      if (measure) begin
+        records_done <= 1'b0;
+        record_phase <= !(span > 9'd192);
+        record_tile <= first;
+      end else if (record_push) begin
+        record_tile <= record_tile + 2'd1;
+        if (record_tile == last) begin
+          record_tile <= first;
+          record_phase <= 1'b1;
+          if (record_phase) begin
+            records_done <= 1'b1;
+          end
+        end
+      end
+      if (record_push) begin
+        record_tail <= record_tail + 3'd1;
+      end
+      if (record_valid && record_ready) begin
+        record_head <= record_head + 3'd1;
+      end
+      record_count <= record_count + 4'(record_push) - 4'(record_valid && record_ready);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (measure) begin
+      record_start <= ring_base;
+    end else if (record_push) begin
+      if (!record_phase) begin
+        record_start <= record_start + 10'(tile_mask[record_tile]);
+      end else begin
+        record_start <= record_start + 10'(tile_size[record_tile]);
+      end
+    end
+  end
+
+  assign record_valid = (record_count != 4'd0);
+  assign record = records[record_head];
+
+  // The plan ends once its requests and records are out.
+  assign finish_plan = planning && !measure && requests_done && records_done;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      plan_run <= '0;
+    end else if (finish_plan) begin
+      plan_run <= plan_run + 2'd1;
+    end
+  end
+
+  // Write side: the granted tiles of the oldest unwritten run
+  logic        write_open;
+  logic        write_complete;
+  logic [23:0] write_start;
+  logic [8:0]  committed;
+  logic [8:0]  requested;
+  logic [8:0]  pending;
+  logic [3:0]  write_requests;
+  logic [3:0]  request_count [4];
+  logic [3:0]  written;
+  logic        piece_load;
+  logic        meta_write_load;
+  logic [4:0]  piece_length;
+  logic [97:0] write_word;
+
+  assign write_word = runs[write_run];
+  assign pending = committed - requested;
+  assign piece_length = (pending > 9'd32) ? 5'd31 : 5'(pending - 9'd1);
+  assign grant_pop = grant_valid && !write_complete;
+  assign piece_load = !wq_valid && (pending != 9'd0) && ((pending >= 9'd32) || write_complete);
+  assign meta_write_load = !wq_valid && write_complete && (pending == 9'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wq_valid <= 1'b0;
+    end else if (wq_valid) begin
+      wq_valid <= !wq_ready;
+    end else begin
+      wq_valid <= piece_load || meta_write_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (piece_load) begin
+      wq_addr <= {dst_base(write_word), 12'b0} + {20'b0, 24'(write_start + 24'(requested))};
+      wq_len <= piece_length;
+    end else if (meta_write_load) begin
+      wq_addr <= {dst_base(write_word), 12'b0} + {26'b0, group_index(write_word)};
+      wq_len <= 5'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_open <= 1'b0;
+      write_complete <= 1'b0;
+      committed <= '0;
+      requested <= '0;
+      write_requests <= '0;
+      write_run <= '0;
+      written <= '0;
+    end else begin
+      if (grant_pop) begin
+        write_open <= 1'b1;
+        committed <= committed + 9'(grant_size);
+        if (grant_last) begin
+          write_complete <= 1'b1;
+        end
+      end
+      if (piece_load) begin
+        requested <= requested + 9'(piece_length) + 9'd1;
+        write_requests <= write_requests + 4'd1;
+      end
+      if (meta_write_load) begin
+        write_open <= 1'b0;
+        write_complete <= 1'b0;
+        committed <= '0;
+        requested <= '0;
+        write_requests <= '0;
+        write_run <= write_run + 2'd1;
+        written[write_run] <= 1'b1;
+      end
+      if (finish) begin
+        written[done_run] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grant_pop && !write_open) begin
+      write_start <= grant_base;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (meta_write_load) begin
+      request_count[write_run] <= write_requests + 4'd1;
+    end
+  end
+
+  // Write responses, counted against the oldest written run
+  logic [5:0] responses;
+  logic [5:0] responses_now;
+
+  assign responses_now = responses + 6'(response);
+  assign finish = written[done_run] && (responses_now >= 6'(request_count[done_run]));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      responses <= '0;
+      done_run <= '0;
+      run_done <= 1'b0;
+      run_done_tag <= '0;
+    end else begin
+      responses <= finish ? responses_now - 6'(request_count[done_run]) : responses_now;
+      run_done <= finish;
+      if (finish) begin
+        done_run <= done_run + 2'd1;
+        run_done_tag <= runs[done_run][97:96];
+      end
+    end
+  end
+
+endmodule
