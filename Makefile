@@ -1,0 +1,146 @@
+# relayout_engine and its slice on ASAP7, through OpenROAD-flow-scripts
+
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= /opt/eda/bin/python3
+NUM_CORES ?= 4
+export TMPDIR ?= /tmp
+
+BUILD_DIR := build/flow
+PLATFORM_COPY := $(BUILD_DIR)/platform/asap7
+
+# DFFHQx4 has no scan twin, so flops must map to DFFHQN. The platform
+# overwrites DONT_USE_CELLS in its config.mk, so the list goes on the
+# command line of every ORFS call.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
+
+# orfs LEVEL TARGETS [VARIABLES]
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	FLOW_HOME=$(FLOW_HOME) PYTHON_EXE=$(PYTHON_EXE) NUM_CORES=$(NUM_CORES) \
+	OPENROAD_EXE=$(shell command -v openroad) YOSYS_EXE=$(shell command -v yosys) \
+	PLATFORM_DIR=$(CURDIR)/$(PLATFORM_COPY) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(BUILD_DIR)/$(1) \
+	$(3) $(2)
+
+RTL := $(wildcard rtl/*.sv rtl/*.svh)
+COMMON_CONFIG := flow/asap7.mk
+
+SLICE_RESULTS := $(BUILD_DIR)/slice/results/asap7/relayout_slice/base
+ENGINE_RESULTS := $(BUILD_DIR)/engine/results/asap7/relayout_engine/base
+SLICE_VIEWS := build/slice
+HUB_PIN_ORDER := $(BUILD_DIR)/engine/hub_pin_order.tcl
+
+.PHONY: help
+help:
+	@echo "Stages, per level (slice, engine):"
+	@echo "  make LEVEL-synth LEVEL-floorplan LEVEL-gpl LEVEL-place"
+	@echo "  make LEVEL-check     floorplan and scan targets on the placed database"
+	@echo "  make LEVEL-image     PNG of the placed layout"
+	@echo "  make slice-views     abstract LEF and Liberty of the placed slice"
+	@echo "  make ci-slice        slice through global placement with its checks"
+
+# Platform copy
+# The kit stays read-only. The copy links every file, extends setRC.tcl by
+# M8 and M9, which the kit leaves without resistance (PSM-0021 in the drop
+# analysis), and gives the SRAM's only Liberty a library name for each
+# corner, because OpenSTA reads a library name once for all corners.
+.PHONY: platform
+platform: $(PLATFORM_COPY)/setRC.tcl
+
+$(PLATFORM_COPY)/setRC.tcl: flow/platform_rc.tcl
+	rm -rf $(PLATFORM_COPY)
+	mkdir -p $(dir $(PLATFORM_COPY))
+	cp -rs $(FLOW_HOME)/platforms/asap7 $(PLATFORM_COPY)
+	for corner in slow typical fast; do \
+		sed 's/^library(fakeregfile_128x64)/library(fakeregfile_128x64_'$$corner')/' \
+			$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib \
+			> $(PLATFORM_COPY)/lib/NLDM/fakeregfile_128x64_$$corner.lib; \
+	done
+	rm $(PLATFORM_COPY)/setRC.tcl
+	cat $(FLOW_HOME)/platforms/asap7/setRC.tcl flow/platform_rc.tcl > $@
+
+# Slice
+$(SLICE_RESULTS)/1_synth.odb: $(RTL) $(COMMON_CONFIG) flow/slice/config.mk \
+		constraints/relayout_slice.sdc designs/relayout_slice.json | platform
+	$(call orfs,slice,clean_synth)
+	$(call orfs,slice,synth)
+	mkdir -p build/slice
+	cp $(SLICE_RESULTS)/1_2_yosys.v build/slice/1_2_yosys.v
+
+$(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_RESULTS)/1_synth.odb flow/slice/layout.mk \
+		flow/slice/outline.tcl flow/slice/macros.tcl flow/slice/pins.tcl \
+		flow/slice/pdn.tcl flow/scripts/scan_swap.tcl flow/scripts/pins.tcl
+	$(call orfs,slice,do-floorplan)
+
+$(SLICE_RESULTS)/3_3_place_gp.odb: $(SLICE_RESULTS)/2_floorplan.odb
+	$(call orfs,slice,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+
+$(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/3_3_place_gp.odb
+	$(call orfs,slice,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+
+.PHONY: slice-synth slice-floorplan slice-gpl slice-place
+slice-synth: $(SLICE_RESULTS)/1_synth.odb
+slice-floorplan: $(SLICE_RESULTS)/2_floorplan.odb
+slice-gpl: $(SLICE_RESULTS)/3_3_place_gp.odb
+slice-place: $(SLICE_RESULTS)/3_place.odb
+
+# Views of the placed slice, one openroad session a corner
+SLICE_VIEW_FILES := $(SLICE_VIEWS)/relayout_slice.lef $(SLICE_VIEWS)/relayout_slice_SS.lib \
+	$(SLICE_VIEWS)/relayout_slice_TT.lib $(SLICE_VIEWS)/relayout_slice_FF.lib
+
+$(SLICE_VIEW_FILES) &: $(SLICE_RESULTS)/3_place.odb flow/scripts/write_views.tcl constraints/relayout_slice.sdc
+	mkdir -p $(SLICE_VIEWS)
+	for corner in slow typical fast; do \
+		$(call orfs,slice,run,RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+			CORNERS=$$corner VIEW_SOURCE=3_place VIEWS_DIR=$(CURDIR)/$(SLICE_VIEWS)) || exit 1; \
+	done
+
+.PHONY: slice-views
+slice-views: $(SLICE_VIEW_FILES)
+
+# Engine
+$(HUB_PIN_ORDER): flow/pin_order.py doc/interface.rst
+	mkdir -p $(dir $@)
+	$(PYTHON_EXE) flow/pin_order.py doc/interface.rst -o $@
+
+$(ENGINE_RESULTS)/1_synth.odb: $(RTL) $(COMMON_CONFIG) flow/engine/config.mk \
+		constraints/relayout_engine.sdc design.json | platform
+	$(call orfs,engine,clean_synth)
+	$(call orfs,engine,synth)
+
+$(ENGINE_RESULTS)/2_floorplan.odb: $(ENGINE_RESULTS)/1_synth.odb $(SLICE_VIEW_FILES) \
+		$(HUB_PIN_ORDER) flow/engine/layout.mk flow/engine/outline.tcl flow/engine/macros.tcl \
+		flow/engine/pins.tcl flow/engine/pdn.tcl flow/scripts/scan_swap.tcl flow/scripts/pins.tcl
+	$(call orfs,engine,do-floorplan)
+
+$(ENGINE_RESULTS)/3_3_place_gp.odb: $(ENGINE_RESULTS)/2_floorplan.odb
+	$(call orfs,engine,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+
+$(ENGINE_RESULTS)/3_place.odb: $(ENGINE_RESULTS)/3_3_place_gp.odb
+	$(call orfs,engine,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+
+.PHONY: engine-synth engine-floorplan engine-gpl engine-place
+engine-synth: $(ENGINE_RESULTS)/1_synth.odb
+engine-floorplan: $(ENGINE_RESULTS)/2_floorplan.odb
+engine-gpl: $(ENGINE_RESULTS)/3_3_place_gp.odb
+engine-place: $(ENGINE_RESULTS)/3_place.odb
+
+# Own checks and pictures of a level, on its newest placed database
+CHECK_STAGE ?= 3_place
+
+.PHONY: slice-check engine-check slice-image engine-image
+slice-check engine-check: %-check:
+	$(call orfs,$*,run,RUN_SCRIPT=$(CURDIR)/flow/scripts/check_layout.tcl \
+		RUN_LOG_NAME_STEM=check_$(CHECK_STAGE) CHECK_STAGE=$(CHECK_STAGE) CHECK_LEVEL=$*)
+
+slice-image engine-image: %-image:
+	$(call orfs,$*,run,RUN_SCRIPT=$(CURDIR)/flow/scripts/save_image.tcl \
+		RUN_LOG_NAME_STEM=image_$(CHECK_STAGE) CHECK_STAGE=$(CHECK_STAGE) \
+		IMAGE_FILE=$(CURDIR)/$(BUILD_DIR)/$*/$*_$(CHECK_STAGE).png)
+
+.PHONY: ci-slice
+ci-slice:
+	flow/ci_slice.sh
+
+.PHONY: clean-flow
+clean-flow:
+	rm -rf $(BUILD_DIR)

@@ -1,0 +1,337 @@
+# Floorplan and scan targets of a level, on its database at one stage
+
+source [file join [file dirname [info script]] .. plan.tcl]
+source [file join [file dirname [info script]] pins.tcl]
+
+set level $::env(CHECK_LEVEL)
+set stage $::env(CHECK_STAGE)
+if {[info exists ::env(CHECK_DB)] && $::env(CHECK_DB) ne ""} {
+  set database $::env(CHECK_DB)
+} else {
+  set database $::env(RESULTS_DIR)/$stage.odb
+}
+read_db $database
+puts "Checking $level at $stage: $database"
+
+set block [ord::get_db_block]
+set tech [$block getTech]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set failures 0
+
+proc report_check {name passed detail} {
+  if {$passed} {
+    puts "PASS $name: $detail"
+  } else {
+    puts "FAIL $name: $detail"
+    incr ::failures
+  }
+}
+
+proc um {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc box_text {box} {
+  return [format "(%.3f %.3f) (%.3f %.3f)" [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+proc is_buffer {master_name} {
+  return [regexp {^(BUF|HB|INV|CKINV)} $master_name]
+}
+
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  } else {
+    lappend cells $inst
+  }
+}
+
+# Utilization: cells, taps and macros over the core
+set used 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+    continue
+  }
+  set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set utilization [expr {100.0 * $used / $core_area}]
+set detail [format "%.1f%% (%.1f of %.1f um2, core %.3f x %.3f um)" $utilization $used $core_area \
+  [um [$core dx]] [um [$core dy]]]
+if {$level eq "slice" && $stage eq "2_floorplan"} {
+  set target [expr {100.0 * $::plan(slice_utilization)}]
+  report_check utilization [expr {abs($utilization - $target) <= 2.0}] "$detail, target $target% +-2"
+} else {
+  puts "INFO utilization: $detail"
+}
+
+# Keep-outs and channels
+if {$level eq "slice"} {
+  set halo 2.0
+  set intruders 0
+  # Before placement, tie cells sit on their loads' pins, inside the SRAMs.
+  set unsettled [expr {$stage eq "2_floorplan" ? {NONE UNPLACED PLACED} : {NONE UNPLACED}}]
+  foreach inst $cells {
+    set box [$inst getBBox]
+    foreach macro $macros {
+      set keep_out [$macro getBBox]
+      if {[um [$box xMax]] > [um [$keep_out xMin]] - $halo && [um [$box xMin]] < [um [$keep_out xMax]] + $halo &&
+          [um [$box yMax]] > [um [$keep_out yMin]] - $halo && [um [$box yMin]] < [um [$keep_out yMax]] + $halo &&
+          [$inst getPlacementStatus] ni $unsettled} {
+        incr intruders
+      }
+    }
+  }
+  report_check keep_out [expr {$intruders == 0}] "$intruders cells within ${halo} um of an SRAM"
+} else {
+  set slices [lsort -command {apply {{a b} {
+    set ay [[$a getBBox] yMin]
+    set by [[$b getBBox] yMin]
+    if {$ay != $by} {return [expr {$ay < $by ? -1 : 1}]}
+    return [expr {[[$a getBBox] xMin] < [[$b getBBox] xMin] ? -1 : 1}]
+  }}} $macros]
+  set widest 0.0
+  set channels {}
+  for {set index 0} {$index < [llength $slices] - 1} {incr index} {
+    set left [[lindex $slices $index] getBBox]
+    set right [[lindex $slices [expr {$index + 1}]] getBBox]
+    if {[$left yMin] == [$right yMin]} {
+      set gap [um [expr {[$right xMin] - [$left xMax]}]]
+      set widest [expr {max($widest, $gap)}]
+      lappend channels [list [$left xMax] [$left yMin] [$right xMin] [$left yMax] $gap]
+    }
+  }
+  set rows {}
+  foreach slice $slices {
+    dict lappend rows [[$slice getBBox] yMin] $slice
+  }
+  set row_bottoms [lsort -integer [dict keys $rows]]
+  for {set index 0} {$index < [llength $row_bottoms] - 1} {incr index} {
+    set lower [[lindex [dict get $rows [lindex $row_bottoms $index]] 0] getBBox]
+    set upper [[lindex [dict get $rows [lindex $row_bottoms [expr {$index + 1}]]] 0] getBBox]
+    set gap [um [expr {[$upper yMin] - [$lower yMax]}]]
+    set widest [expr {max($widest, $gap)}]
+    lappend channels [list [$core xMin] [$lower yMax] [$core xMax] [$upper yMin] $gap]
+  }
+  report_check channels [expr {[llength $channels] == 7 && $widest <= 12.0}] \
+    [format "%d channels, widest %.3f um, limit 12 um" [llength $channels] $widest]
+
+  # Channels hold only repeaters and clock buffers
+  set logic_in_channels {}
+  foreach inst $cells {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach channel $channels {
+      lassign $channel x1 y1 x2 y2
+      if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2 && ![is_buffer [[$inst getMaster] getName]]
+          && ![string match TAPCELL* [[$inst getMaster] getName]]} {
+        lappend logic_in_channels [$inst getName]
+      }
+    }
+  }
+  report_check channel_cells [expr {[llength $logic_in_channels] == 0}] \
+    "[llength $logic_in_channels] cells other than buffers in channels [lrange $logic_in_channels 0 4]"
+}
+
+# Pin sides
+set wrong_side {}
+set south_pins {}
+foreach port [$block getBTerms] {
+  if {[$port getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set box [$port getBBox]
+  if {[$box yMin] == [$die yMin]} {
+    set side south
+  } elseif {[$box xMin] == [$die xMin]} {
+    set side west
+  } elseif {[$box yMax] == [$die yMax]} {
+    set side north
+  } elseif {[$box xMax] == [$die xMax]} {
+    set side east
+  } else {
+    set side none
+  }
+  set name [$port getName]
+  if {$level eq "slice" || [string match fab_* $name] || $name eq "clk"} {
+    set expected south
+  } else {
+    set expected west
+  }
+  if {$side ne $expected} {
+    lappend wrong_side "$name ($side)"
+  }
+  if {$side eq "south"} {
+    lappend south_pins [list [$box xMin] $name]
+  }
+}
+report_check pin_sides [expr {[llength $wrong_side] == 0}] \
+  "[llength $wrong_side] ports off their edge [lrange $wrong_side 0 4]"
+
+if {$level eq "engine"} {
+  source $::env(HUB_PIN_ORDER)
+  set expected_order {}
+  foreach entry $hub_pin_order {
+    lappend expected_order {*}[port_bits $entry]
+  }
+  set placed_order {}
+  foreach pin [lsort -integer -index 0 $south_pins] {
+    lappend placed_order [lindex $pin 1]
+  }
+  report_check hub_order [expr {$placed_order eq $expected_order}] \
+    "[llength $placed_order] south pins against [llength $expected_order] in the hub interface table"
+}
+
+# Macro orientation
+set misplaced {}
+if {$level eq "slice"} {
+  foreach macro $macros {
+    set name [$macro getName]
+    set box [$macro getBBox]
+    set orientation [$macro getOrient]
+    if {[string match *u_src_buf/* $name]} {
+      if {$orientation ne "MY" || [$box xMin] != [$core xMin]} {
+        lappend misplaced "$name $orientation [box_text $box]"
+      }
+    } elseif {[string match *u_dst_buf/* $name]} {
+      if {$orientation ne "R0" || [$box xMax] != [$core xMax]} {
+        lappend misplaced "$name $orientation [box_text $box]"
+      }
+    } else {
+      lappend misplaced "$name is neither source nor destination SRAM"
+    }
+  }
+  set expected_macros 4
+} else {
+  foreach macro $macros {
+    if {[$macro getOrient] ne "R0" || [[$macro getMaster] getName] ne "relayout_slice"} {
+      lappend misplaced "[$macro getName] [[$macro getMaster] getName] [$macro getOrient]"
+    }
+  }
+  set expected_macros 8
+}
+report_check macro_orientation [expr {[llength $misplaced] == 0 && [llength $macros] == $expected_macros}] \
+  "[llength $macros] macros, [llength $misplaced] misplaced [lrange $misplaced 0 3]"
+
+# Scan
+set scan_enable [[$block findBTerm scan_en] getNet]
+set plain_flops {}
+set flops 0
+set loose_enables {}
+set stitched 0
+foreach inst $cells {
+  set master_name [[$inst getMaster] getName]
+  if {[regexp {^(DFF|DHL|DLL|SDFL)} $master_name]} {
+    lappend plain_flops "[$inst getName] $master_name"
+  }
+  if {![string match SDFH* $master_name]} {
+    continue
+  }
+  incr flops
+  set net [[$inst findITerm SE] getNet]
+  while {$net ne "NULL" && $net ne $scan_enable} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_buffer [[[$driver getInst] getMaster] getName]]
+        || [string match INV* [[[$driver getInst] getMaster] getName]]} {
+      set net NULL
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  if {$net eq "NULL"} {
+    lappend loose_enables [$inst getName]
+  }
+  if {[[$inst findITerm SI] getNet] ne [[$inst findITerm D] getNet]} {
+    set stitched 1
+  }
+}
+report_check scan_flops [expr {[llength $plain_flops] == 0 && $flops > 0}] \
+  "$flops SDFH flops, [llength $plain_flops] other flops or latches [lrange $plain_flops 0 3]"
+report_check scan_enable [expr {[llength $loose_enables] == 0}] \
+  "[llength $loose_enables] SE pins not reached from scan_en through buffers [lrange $loose_enables 0 3]"
+
+set chains [expr {$level eq "slice" ? 8 : 16}]
+if {$stitched} {
+  puts "FAIL scan_chains: chains are stitched but this check does not trace them yet"
+  incr failures
+} else {
+  report_check scan_capacity [expr {$flops <= 1000 * $chains}] \
+    "$flops flops for $chains chains of at most 1,000"
+  puts "SKIP scan_chains: not stitched yet (every SI is tied to its flop's D), so chain lengths are not measured"
+}
+
+# Routing layers
+set top_signal [expr {$level eq "slice" ? "M5" : "M7"}]
+set top_supply [expr {$level eq "slice" ? "M5" : "M9"}]
+set top_signal_level [[$tech findLayer $top_signal] getRoutingLevel]
+set top_supply_level [[$tech findLayer $top_supply] getRoutingLevel]
+report_check routing_setting [expr {$::env(MAX_ROUTING_LAYER) eq $top_signal}] \
+  "MAX_ROUTING_LAYER $::env(MAX_ROUTING_LAYER), limit $top_signal"
+set high_shapes {}
+set routed_nets 0
+foreach port [$block getBTerms] {
+  foreach pin [$port getBPins] {
+    foreach shape [$pin getBoxes] {
+      set limit [expr {[$port getSigType] in {POWER GROUND} ? $top_supply_level : $top_signal_level}]
+      if {[[$shape getTechLayer] getRoutingLevel] > $limit} {
+        lappend high_shapes "pin [$port getName] on [[$shape getTechLayer] getName]"
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  set limit [expr {[$net getSigType] in {POWER GROUND} ? $top_supply_level : $top_signal_level}]
+  foreach wire [$net getSWires] {
+    foreach shape [$wire getWires] {
+      if {[$shape isVia]} {
+        continue
+      }
+      set layer [$shape getTechLayer]
+      if {[$layer getRoutingLevel] > $limit} {
+        lappend high_shapes "[$net getName] on [$layer getName]"
+        break
+      }
+    }
+  }
+  if {[$net getWire] ne "NULL"} {
+    incr routed_nets
+  }
+}
+if {$routed_nets} {
+  puts "FAIL routing_layers: $routed_nets nets have routing, whose layers this check does not read yet"
+  incr failures
+}
+report_check routing_layers [expr {[llength $high_shapes] == 0}] \
+  "signals up to $top_signal, supplies up to $top_supply, [llength $high_shapes] above [lrange $high_shapes 0 3]"
+
+# Flow settings for scan and Vt
+report_check dont_use [expr {[lsearch -glob $::env(DONT_USE_CELLS) DFFHQx4*] >= 0}] \
+  "DONT_USE_CELLS bars DFFHQx4, which has no scan twin"
+set vt_counts [dict create L 0 R 0 SL 0]
+set logic_cells 0
+foreach inst $cells {
+  if {[regexp {^(TAPCELL|FILLER|DECAP)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> vt]} {
+    dict incr vt_counts $vt
+    incr logic_cells
+  }
+}
+set slvt [expr {$logic_cells ? 100.0 * [dict get $vt_counts SL] / $logic_cells : 100.0}]
+report_check vt_mix [expr {$slvt <= 25.0}] \
+  [format "SLVT %.1f%% of %d cells (LVT %d, RVT %d, SLVT %d), limit 25%%" $slvt $logic_cells \
+    [dict get $vt_counts L] [dict get $vt_counts R] [dict get $vt_counts SL]]
+
+if {$failures} {
+  puts "Check of $level at $stage: $failures failed"
+  exit 1
+}
+puts "Check of $level at $stage: all passed"
