@@ -44,6 +44,8 @@ module allocator (
   end
 
   // per-slice size FIFOs
+  // Each FIFO keeps its oldest size in a head register, so the loop selects
+  // among eight flops rather than through each FIFO's read mux.
   logic [7:0][7:0][6:0] size_entries;
   logic [7:0][2:0]      size_write_ptr;
   logic [7:0][2:0]      size_read_ptr;
@@ -53,9 +55,22 @@ module allocator (
   logic [7:0]           size_pop;
 
   for (genvar s = 0; s < 8; s++) begin : g_size
+    logic head_takes_input;
+    logic store_push;
+    logic store_pop;
+
+    assign head_takes_input = size_valid_q[s] & (~size_pending[s] | (size_pop[s] & (size_level[s] == 4'd0)));
+    assign store_push = size_valid_q[s] & ~head_takes_input;
+    assign store_pop = size_pop[s] & (size_level[s] != 4'd0);
+
     always_ff @(posedge clk) begin
-      if (size_valid_q[s]) begin
+      if (store_push) begin
         size_entries[s][size_write_ptr[s]] <= size_words_q[s];
+      end
+      if (store_pop) begin
+        size_head[s] <= size_entries[s][size_read_ptr[s]];
+      end else if (head_takes_input) begin
+        size_head[s] <= size_words_q[s];
       end
     end
 
@@ -66,18 +81,16 @@ module allocator (
         size_level[s] <= 4'd0;
         size_pending[s] <= 1'b0;
       end else begin
-        if (size_valid_q[s]) begin
+        if (store_push) begin
           size_write_ptr[s] <= size_write_ptr[s] + 3'd1;
         end
-        if (size_pop[s]) begin
+        if (store_pop) begin
           size_read_ptr[s] <= size_read_ptr[s] + 3'd1;
         end
-        size_level[s] <= size_level[s] + 4'(size_valid_q[s]) - 4'(size_pop[s]);
-        size_pending[s] <= (size_level[s] + 4'(size_valid_q[s]) - 4'(size_pop[s])) != 4'd0;
+        size_level[s] <= size_level[s] + 4'(store_push) - 4'(store_pop);
+        size_pending[s] <= head_takes_input | store_pop | (size_pending[s] & ~size_pop[s]);
       end
     end
-
-    assign size_head[s] = size_entries[s][size_read_ptr[s]];
   end
 
   // run order FIFO
@@ -177,10 +190,17 @@ module allocator (
     assign size_pop[s] = grant & (current_slice == 3'(s));
   end
 
+  // The upper bits are incremented beside the low add and picked by its carry.
+  logic [7:0]  low_sum;
+  logic [16:0] high_next;
+
+  assign low_sum = {1'b0, offset[6:0]} + {1'b0, grant_size};
+  assign high_next = offset[23:7] + 17'd1;
+
   always_comb begin
     offset_next = offset;
     if (grant) begin
-      offset_next = offset + 24'(grant_size);
+      offset_next = {low_sum[7] ? high_next : offset[23:7], low_sum[6:0]};
     end
     if (load_current & next_restart) begin
       offset_next = {next_page, 8'd0};

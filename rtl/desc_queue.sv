@@ -36,9 +36,13 @@ module desc_queue (
       .gated_clk   (entry_clk[i])
     );
 
+    logic [127:0] entry;
+
     always_ff @(posedge entry_clk[i]) begin
-      entries[i] <= desc_data;
+      entry <= desc_data;
     end
+
+    assign entries[i] = entry;
   end
 
   assign head_data = entries[read_ptr];

@@ -47,8 +47,6 @@ module dispatcher (
   logic        head_wait;
   logic [15:0] head_tile_count;
   logic [15:0] head_dst_start;
-  logic [20:0] head_end;
-  logic        head_legal;
 
   assign head_src_base = head_data[31:0];
   assign head_dst_base = head_data[63:32];
@@ -61,28 +59,44 @@ module dispatcher (
   assign head_dst_start = head_data[127:112];
 
   // legality check
-  assign head_end = {1'b0, head_first_tile} + {5'd0, head_tile_count};
-  assign head_legal = (head_src_format[1:0] != 2'd3) & (head_src_format[4:3] != 2'd3) & (head_dst_format[1:0] != 2'd3) & (head_dst_format[4:3] != 2'd3) & (head_tile_count != 16'd0) & (head_end <= 21'h10_0000);
+  // The head's fields are registered first and checked in the next cycle, so
+  // the queue's read mux and the end-of-range add sit in different stages.
+  logic [3:0]  fields_formats;
+  logic [19:0] fields_first_tile;
+  logic [15:0] fields_tile_count;
+  logic [20:0] fields_end;
+  logic        fields_legal;
+  logic        fields_valid;
+  logic        checked;
+  logic        checked_legal;
+  logic        checked_wait;
+  logic        take;
+  logic        drop;
+  logic        split_active;
+  logic [2:0]  in_flight;
 
-  logic checked;
-  logic checked_legal;
-  logic checked_wait;
-  logic take;
-  logic drop;
-  logic split_active;
-  logic [2:0] in_flight;
+  always_ff @(posedge clk) begin
+    fields_formats[0] <= head_src_format[1:0] != 2'd3;
+    fields_formats[1] <= head_src_format[4:3] != 2'd3;
+    fields_formats[2] <= head_dst_format[1:0] != 2'd3;
+    fields_formats[3] <= head_dst_format[4:3] != 2'd3;
+    fields_first_tile <= head_first_tile;
+    fields_tile_count <= head_tile_count;
+    checked_wait <= head_wait;
+    checked_legal <= fields_legal;
+  end
+
+  assign fields_end = {1'b0, fields_first_tile} + {5'd0, fields_tile_count};
+  assign fields_legal = (&fields_formats) & (fields_tile_count != 16'd0) & (fields_end <= 21'h10_0000);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      fields_valid <= 1'b0;
       checked <= 1'b0;
     end else begin
-      checked <= head_valid & ~pop;
+      fields_valid <= head_valid & ~pop;
+      checked <= fields_valid & ~pop;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    checked_legal <= head_legal;
-    checked_wait <= head_wait;
   end
 
   // take or drop the head
@@ -105,7 +119,7 @@ module dispatcher (
   logic [2:0]  rotation;
   logic [7:0]  run_ready_q;
   logic [2:0]  group_room;
-  logic [15:0] run_count;
+  logic [1:0]  run_count;
   logic [1:0]  run_last;
   logic        run_final;
   logic        issue;
@@ -125,11 +139,12 @@ module dispatcher (
     split_tag <= next_tag;
   end
 
-  // One run covers the tiles up to the end of the current group of four.
+  // A run covers the tiles up to the end of the current group of four, so
+  // every run but the last leaves the split at the start of the next group.
   assign group_room = 3'd4 - {1'b0, split_tile[1:0]};
   assign run_final = (split_remaining <= {13'd0, group_room});
-  assign run_count = run_final ? split_remaining : {13'd0, group_room};
-  assign run_last = split_tile[1:0] + run_count[1:0] - 2'd1;
+  assign run_count = run_final ? split_remaining[1:0] : group_room[1:0];
+  assign run_last = split_tile[1:0] + run_count - 2'd1;
 
   // Runs follow the rotation, and the next run to a slice comes at least
   // eight runs later, so the sampled run_ready of that slice is current.
@@ -153,8 +168,8 @@ module dispatcher (
       end else if (issue) begin
         split_active <= ~run_final;
         split_first <= 1'b0;
-        split_tile <= split_tile + 20'(run_count);
-        split_remaining <= split_remaining - run_count;
+        split_tile <= {split_tile[19:2] + 18'd1, 2'd0};
+        split_remaining <= split_remaining - {13'd0, group_room};
       end
       if (issue) begin
         rotation <= rotation + 3'd1;
@@ -175,7 +190,7 @@ module dispatcher (
   always_ff @(posedge run_clk) begin
     run_data <= {split_tag, run_last, split_tile[1:0], split_tile[19:2], split_dst_format, split_src_format, split_dst_base, split_src_base};
     alloc_run_slice <= rotation;
-    alloc_run_last <= run_count[1:0] - 2'd1;
+    alloc_run_last <= run_count - 2'd1;
     alloc_run_first <= split_first;
   end
 

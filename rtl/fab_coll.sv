@@ -67,41 +67,72 @@ module fab_coll (
       .gated_clk   (held_clk[s])
     );
 
+    logic [48:0] request;
+
     always_ff @(posedge held_clk[s]) begin
-      held_request[s] <= {wq_len[s], wq_addr[s]};
+      request <= {wq_len[s], wq_addr[s]};
     end
+
+    assign held_request[s] = request;
   end
 
   // round-robin arbiter
+  // The pick is registered a cycle ahead, so the wide request mux into the
+  // pin registers is selected straight from flops.
+  logic [7:0] picked;
+  logic [2:0] picked_slice;
+  logic [7:0] candidates;
   logic [2:0] priority_slice;
   logic [2:0] winner;
   logic       found;
   logic       issue;
 
+  assign issue = (picked != 8'd0) & (~fab_wq_valid | fab_wq_ready);
+  assign candidates = held & ~picked;
+
   always_comb begin
     winner = priority_slice;
     found = 1'b0;
     for (int i = 0; i < 8; i++) begin
-      if (!found && held[3'(priority_slice + 3'(i))]) begin
+      if (!found && candidates[3'(priority_slice + 3'(i))]) begin
         winner = 3'(priority_slice + 3'(i));
         found = 1'b1;
       end
     end
   end
 
-  assign issue = found & (~fab_wq_valid | fab_wq_ready);
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held <= 8'd0;
+      picked <= 8'd0;
       priority_slice <= 3'd0;
       fab_wq_valid <= 1'b0;
     end else begin
-      held <= (held | grant_1) & ~(issue ? (8'd1 << winner) : 8'd0);
-      if (issue) begin
-        priority_slice <= winner + 3'd1;
+      held <= (held | grant_1) & ~(issue ? picked : 8'd0);
+      if (issue | (picked == 8'd0)) begin
+        picked <= found ? (8'd1 << winner) : 8'd0;
+        if (found) begin
+          priority_slice <= winner + 3'd1;
+        end
       end
       fab_wq_valid <= (issue | (fab_wq_valid & ~fab_wq_ready)) & ~port_block_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (found & (issue | (picked == 8'd0))) begin
+      picked_slice <= winner;
+    end
+  end
+
+  logic [48:0] picked_request;
+
+  always_comb begin
+    picked_request = '0;
+    for (int i = 0; i < 8; i++) begin
+      if (picked[i]) begin
+        picked_request = picked_request | held_request[i];
+      end
     end
   end
 
@@ -116,9 +147,9 @@ module fab_coll (
   );
 
   always_ff @(posedge pin_clk) begin
-    fab_wq_addr <= held_request[winner][43:0];
-    fab_wq_len <= held_request[winner][48:44];
-    fab_wq_lane <= winner;
+    fab_wq_addr <= picked_request[43:0];
+    fab_wq_len <= picked_request[48:44];
+    fab_wq_lane <= picked_slice;
   end
 
   // write lanes
@@ -145,9 +176,13 @@ module fab_coll (
         .gated_clk   (entry_clk[e])
       );
 
+      logic [143:0] beat;
+
       always_ff @(posedge entry_clk[e]) begin
-        entries[e] <= {wr_strb[s], wr_data[s]};
+        beat <= {wr_strb[s], wr_data[s]};
       end
+
+      assign entries[e] = beat;
     end
 
     assign pending = (level != 3'd0);
