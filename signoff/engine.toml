@@ -30,6 +30,10 @@ lef = "build/slice/relayout_slice.lef"
 gds = "build/slice/6_final.gds"
 lib = { slow = "build/slice/relayout_slice_SS.lib", typical = "build/slice/relayout_slice_TT.lib", fast = "build/slice/relayout_slice_FF.lib" }
 
+# Power
+# Each slice counts with the power of its own sign-off run, which adds 4 mW
+# for each of its SRAMs, so no macro_mw is set at this level.
+
 # Asynchronous resets
 [[crossing]]
 scheme = "reset"
