@@ -63,8 +63,11 @@ module allocator (
     assign store_push = size_valid_q[s] & ~head_takes_input;
     assign store_pop = size_pop[s] & (size_level[s] != 4'd0);
 
+    // The store entry is written on every report, and the pointer moves
+    // only when the size stays there. With at most eight sizes outstanding
+    // the entry under the write pointer is always free.
     always_ff @(posedge clk) begin
-      if (store_push) begin
+      if (size_valid_q[s]) begin
         size_entries[s][size_write_ptr[s]] <= size_words_q[s];
       end
       if (store_pop) begin
