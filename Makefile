@@ -21,7 +21,9 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(BUILD_DIR)/$(1) \
 	$(3) $(2)
 
-RTL := $(wildcard rtl/*.sv rtl/*.svh)
+design_files = $(shell $(PYTHON_EXE) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+SLICE_RTL := $(call design_files,designs/relayout_slice.json)
+ENGINE_RTL := $(call design_files,design.json)
 COMMON_CONFIG := flow/asap7.mk
 
 SLICE_RESULTS := $(BUILD_DIR)/slice/results/asap7/relayout_slice/base
@@ -59,7 +61,7 @@ $(PLATFORM_COPY)/setRC.tcl: flow/platform_rc.tcl
 	cat $(FLOW_HOME)/platforms/asap7/setRC.tcl flow/platform_rc.tcl > $@
 
 # Slice
-$(SLICE_RESULTS)/1_synth.odb: $(RTL) $(COMMON_CONFIG) flow/slice/config.mk \
+$(SLICE_RESULTS)/1_synth.odb: $(SLICE_RTL) $(COMMON_CONFIG) flow/slice/config.mk \
 		constraints/relayout_slice.sdc designs/relayout_slice.json | platform
 	$(call orfs,slice,clean_synth)
 	$(call orfs,slice,synth)
@@ -71,8 +73,9 @@ $(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_RESULTS)/1_synth.odb flow/slice/layout
 		flow/slice/pdn.tcl flow/scripts/scan_swap.tcl flow/scripts/pins.tcl
 	$(call orfs,slice,do-floorplan)
 
-$(SLICE_RESULTS)/3_3_place_gp.odb: $(SLICE_RESULTS)/2_floorplan.odb
+$(SLICE_RESULTS)/3_3_place_gp.odb: $(SLICE_RESULTS)/2_floorplan.odb flow/scripts/connect_supplies.tcl
 	$(call orfs,slice,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+	cp $@ build/slice/3_3_place_gp.odb
 
 $(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/3_3_place_gp.odb
 	$(call orfs,slice,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
@@ -102,24 +105,31 @@ $(HUB_PIN_ORDER): flow/pin_order.py doc/interface.rst
 	mkdir -p $(dir $@)
 	$(PYTHON_EXE) flow/pin_order.py doc/interface.rst -o $@
 
-$(ENGINE_RESULTS)/1_synth.odb: $(RTL) $(COMMON_CONFIG) flow/engine/config.mk \
+# The engine's netlist needs only the slice's black box. Linking it into a
+# database needs the slice's views.
+$(ENGINE_RESULTS)/1_2_yosys.v: $(ENGINE_RTL) $(COMMON_CONFIG) flow/engine/config.mk flow/engine/synth_blackbox.tcl \
 		constraints/relayout_engine.sdc design.json | platform
 	$(call orfs,engine,clean_synth)
-	$(call orfs,engine,synth)
+	$(call orfs,engine,do-yosys-canonicalize do-yosys)
+	mkdir -p build/engine
+	cp $@ build/engine/1_2_yosys.v
 
-$(ENGINE_RESULTS)/2_floorplan.odb: $(ENGINE_RESULTS)/1_synth.odb $(SLICE_VIEW_FILES) \
-		$(HUB_PIN_ORDER) flow/engine/layout.mk flow/engine/outline.tcl flow/engine/macros.tcl \
-		flow/engine/pins.tcl flow/engine/pdn.tcl flow/scripts/scan_swap.tcl flow/scripts/pins.tcl
+$(ENGINE_RESULTS)/1_synth.odb: $(ENGINE_RESULTS)/1_2_yosys.v $(SLICE_VIEW_FILES)
+	$(call orfs,engine,do-1_synth)
+
+$(ENGINE_RESULTS)/2_floorplan.odb: $(ENGINE_RESULTS)/1_synth.odb $(HUB_PIN_ORDER) flow/engine/layout.mk \
+		flow/engine/outline.tcl flow/engine/macros.tcl flow/engine/pins.tcl flow/engine/pdn.tcl \
+		flow/scripts/scan_swap.tcl flow/scripts/pins.tcl
 	$(call orfs,engine,do-floorplan)
 
-$(ENGINE_RESULTS)/3_3_place_gp.odb: $(ENGINE_RESULTS)/2_floorplan.odb
+$(ENGINE_RESULTS)/3_3_place_gp.odb: $(ENGINE_RESULTS)/2_floorplan.odb flow/scripts/connect_supplies.tcl
 	$(call orfs,engine,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 
 $(ENGINE_RESULTS)/3_place.odb: $(ENGINE_RESULTS)/3_3_place_gp.odb
 	$(call orfs,engine,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 
 .PHONY: engine-synth engine-floorplan engine-gpl engine-place
-engine-synth: $(ENGINE_RESULTS)/1_synth.odb
+engine-synth: $(ENGINE_RESULTS)/1_2_yosys.v
 engine-floorplan: $(ENGINE_RESULTS)/2_floorplan.odb
 engine-gpl: $(ENGINE_RESULTS)/3_3_place_gp.odb
 engine-place: $(ENGINE_RESULTS)/3_place.odb
@@ -131,6 +141,11 @@ CHECK_STAGE ?= 3_place
 slice-check engine-check: %-check:
 	$(call orfs,$*,run,RUN_SCRIPT=$(CURDIR)/flow/scripts/check_layout.tcl \
 		RUN_LOG_NAME_STEM=check_$(CHECK_STAGE) CHECK_STAGE=$(CHECK_STAGE) CHECK_LEVEL=$*)
+
+.PHONY: slice-ci-check engine-ci-check
+slice-ci-check engine-ci-check: %-ci-check:
+	$(call orfs,$*,run,RUN_SCRIPT=$(CURDIR)/flow/scripts/ci_checks.tcl \
+		RUN_LOG_NAME_STEM=ci_checks_$(CHECK_STAGE) CHECK_STAGE=$(CHECK_STAGE))
 
 slice-image engine-image: %-image:
 	$(call orfs,$*,run,RUN_SCRIPT=$(CURDIR)/flow/scripts/save_image.tcl \

@@ -2,9 +2,10 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
-set corner $::env(CORNERS)
-if {[llength $corner] != 1} {
-  error "write_views: load exactly one corner, not '$corner'"
+# read_liberty.tcl uses and unsets a global named corner.
+set view_corner $::env(CORNERS)
+if {[llength $view_corner] != 1} {
+  error "write_views: load exactly one corner, not '$view_corner'"
 }
 set corner_names {slow SS typical TT fast FF}
 set design $::env(DESIGN_NAME)
@@ -25,11 +26,11 @@ estimate_parasitics -placement
 # With several corners loaded, every view would take the slow corner's
 # clock-to-output and hide hold misses at the parent.
 set_clock_latency -source 0 [all_clocks]
-set name ${design}_[dict get $corner_names $corner]
+set name ${design}_[dict get $corner_names $view_corner]
 write_timing_model -library_name $name -cell_name $design $views/$name.lib
 puts "Views: $views/$name.lib"
 
-if {$corner eq "slow"} {
+if {$view_corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
   puts "Views: $views/$design.lef"
 }

@@ -17,4 +17,9 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
 # Placement
+# Buffers that placement adds have no supply connections until
+# global_connect runs again, so each step that adds cells ends with it.
 export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(REPO)/flow/scripts/connect_supplies.tcl
+export POST_RESIZE_TCL = $(REPO)/flow/scripts/connect_supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(REPO)/flow/scripts/connect_supplies.tcl

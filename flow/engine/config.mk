@@ -1,0 +1,26 @@
+# relayout_engine: design and synthesis
+
+REPO := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+include $(REPO)/flow/asap7.mk
+
+export DESIGN_NAME = relayout_engine
+export DESIGN_NICKNAME = relayout_engine
+export VERILOG_FILES := $(addprefix $(REPO)/,$(shell $(PYTHON_EXE) -c \
+  'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(REPO)/design.json))
+export SDC_FILE = $(REPO)/constraints/relayout_engine.sdc
+
+# Slices
+# Synthesis keeps relayout_slice a black box. The slice's SRAM wrapper is
+# parsed all the same, so the SRAM's Liberty makes it a known black box too.
+# Later stages read the placed slice's abstract LEF and its Liberty view of
+# each corner.
+export SYNTH_BLACKBOXES = relayout_slice
+export SYNTH_CANONICALIZE_TCL = $(REPO)/flow/engine/synth_blackbox.tcl
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export ADDITIONAL_LEFS = $(REPO)/build/slice/relayout_slice.lef
+export SLOW_MACRO_LIBS = $(REPO)/build/slice/relayout_slice_SS.lib
+export TYPICAL_MACRO_LIBS = $(REPO)/build/slice/relayout_slice_TT.lib
+export FAST_MACRO_LIBS = $(REPO)/build/slice/relayout_slice_FF.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+include $(REPO)/flow/engine/layout.mk

@@ -1,0 +1,26 @@
+# relayout_engine: floorplan and placement
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(REPO)/flow/engine/outline.tcl
+export POST_FLOORPLAN_TCL = $(REPO)/flow/scripts/scan_swap.tcl
+export IO_CONSTRAINTS = $(REPO)/flow/engine/pins.tcl
+export HUB_PIN_ORDER = $(REPO)/build/flow/engine/hub_pin_order.tcl
+export MACRO_PLACEMENT_TCL = $(REPO)/flow/engine/macros.tcl
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = $(REPO)/flow/engine/pdn.tcl
+
+# Routing layers
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# Placement
+# Buffers that placement adds have no supply connections until
+# global_connect runs again, so each step that adds cells ends with it.
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(REPO)/flow/scripts/connect_supplies.tcl
+export POST_RESIZE_TCL = $(REPO)/flow/scripts/connect_supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(REPO)/flow/scripts/connect_supplies.tcl
