@@ -45,19 +45,23 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
 # Port budget
 #
 # Every slice port is registered at its pin, and in the engine it meets a
-# register of the south band or the west column. The longest such path runs
-# about 600 um on M6 and M7 over the south row of slices, in one clk cycle.
-# At the slow corner with 5% derate, SDFHx1 gives about 105 ps clock to QN,
-# and M6 repeated by BUFx12f_ASAP7_75t_R every 150 to 200 um costs about
-# 0.51 ps/um (LVT 0.42), so 600 um with routing detours is taken as 330 ps.
-# With 50 ps of skew between the engine's registers and the slice's, the
-# engine's side of the path uses 105 + 330 + 50 = 485 ps, rounded to 500 ps.
-# The slice then has 909 - 27 - 500 = 382 ps from its pin to its register, or
-# from its register to its pin, which a register at the pin meets easily.
-# The output side is the same sum with the setup time of the engine's register
-# in place of the clock to QN. In shift mode every port gets 20% of the period.
+# register of the south band or the west column. The plan puts the longest
+# such path at about 600 um in one clk cycle. The floorplan of the first
+# synthesis gave a slice core of 112 x 150 um, so the engine is about 495 x
+# 330 um, and the longest path runs about 480 um along the band and 170 um
+# up to a north-row slice, or 650 um, mostly on M6 and M7.
+#
+# In sta at the slow corner with 5% derate, SDFHx1 gives about 105 ps clock
+# to QN, and M6 with the platform's layer RC, repeated by BUFx12f_ASAP7_75t_R
+# every 150 to 200 um, costs about 0.51 ps/um (0.42 in LVT). We take
+# 0.55 ps/um for detours, so 650 um is 358 ps. With 50 ps of skew between the
+# engine's registers and the slice's, the engine's side of an input uses
+# 105 + 358 + 50 = 513 ps, and of an output 40 ps setup + 358 + 50 = 448 ps.
+# Both are covered by 550 ps, which leaves the slice 909 - 27 - 550 = 332 ps
+# between its pin and its register. In shift mode every port gets 20% of the
+# period.
 if {$mode eq "func"} {
-    set port_budget 500
+    set port_budget 550
 } else {
     set port_budget [expr {0.2 * $clk_period}]
 }

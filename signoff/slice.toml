@@ -35,8 +35,8 @@ reason = "the sticky pointer error is reserved in this revision and driven by a 
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
 
 [[timing.port]]
 name = ["*"]
