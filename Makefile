@@ -61,27 +61,33 @@ $(PLATFORM_COPY)/setRC.tcl: flow/platform_rc.tcl
 	cat $(FLOW_HOME)/platforms/asap7/setRC.tcl flow/platform_rc.tcl > $@
 
 # Slice
-$(SLICE_RESULTS)/1_synth.odb: $(SLICE_RTL) $(COMMON_CONFIG) flow/slice/config.mk \
-		constraints/relayout_slice.sdc designs/relayout_slice.json | platform
+# Synthesis, then the database with the level's SDC
+$(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_RTL) $(COMMON_CONFIG) flow/slice/config.mk \
+		designs/relayout_slice.json | platform
 	$(call orfs,slice,clean_synth)
-	$(call orfs,slice,synth)
+	$(call orfs,slice,do-yosys-canonicalize do-yosys)
 	mkdir -p build/slice
-	cp $(SLICE_RESULTS)/1_2_yosys.v build/slice/1_2_yosys.v
+	cp $@ build/slice/1_2_yosys.v
 
-$(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_RESULTS)/1_synth.odb flow/slice/layout.mk \
+$(SLICE_RESULTS)/1_synth.odb: $(SLICE_RESULTS)/1_2_yosys.v constraints/relayout_slice.sdc
+	cp constraints/relayout_slice.sdc $(SLICE_RESULTS)/1_2_yosys.sdc
+	$(call orfs,slice,do-1_synth)
+
+$(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_RESULTS)/1_synth.odb flow/slice/floorplan.mk \
 		flow/slice/outline.tcl flow/slice/macros.tcl flow/slice/pins.tcl \
 		flow/slice/pdn.tcl flow/scripts/scan_swap.tcl flow/scripts/pins.tcl
 	$(call orfs,slice,do-floorplan)
 
-$(SLICE_RESULTS)/3_3_place_gp.odb: $(SLICE_RESULTS)/2_floorplan.odb flow/scripts/connect_supplies.tcl
+$(SLICE_RESULTS)/3_3_place_gp.odb: $(SLICE_RESULTS)/2_floorplan.odb flow/slice/place.mk \
+		flow/scripts/connect_supplies.tcl
 	$(call orfs,slice,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 	cp $@ build/slice/3_3_place_gp.odb
 
-$(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/3_3_place_gp.odb
+$(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/3_3_place_gp.odb flow/scripts/place_repair.tcl
 	$(call orfs,slice,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 
 .PHONY: slice-synth slice-floorplan slice-gpl slice-place
-slice-synth: $(SLICE_RESULTS)/1_synth.odb
+slice-synth: $(SLICE_RESULTS)/1_2_yosys.v
 slice-floorplan: $(SLICE_RESULTS)/2_floorplan.odb
 slice-gpl: $(SLICE_RESULTS)/3_3_place_gp.odb
 slice-place: $(SLICE_RESULTS)/3_place.odb
@@ -108,24 +114,26 @@ $(HUB_PIN_ORDER): flow/pin_order.py doc/interface.rst
 # The engine's netlist needs only the slice's black box. Linking it into a
 # database needs the slice's views.
 $(ENGINE_RESULTS)/1_2_yosys.v: $(ENGINE_RTL) $(COMMON_CONFIG) flow/engine/config.mk flow/engine/synth_blackbox.tcl \
-		constraints/relayout_engine.sdc design.json | platform
+		design.json | platform
 	$(call orfs,engine,clean_synth)
 	$(call orfs,engine,do-yosys-canonicalize do-yosys)
 	mkdir -p build/engine
 	cp $@ build/engine/1_2_yosys.v
 
-$(ENGINE_RESULTS)/1_synth.odb: $(ENGINE_RESULTS)/1_2_yosys.v $(SLICE_VIEW_FILES)
+$(ENGINE_RESULTS)/1_synth.odb: $(ENGINE_RESULTS)/1_2_yosys.v $(SLICE_VIEW_FILES) constraints/relayout_engine.sdc
+	cp constraints/relayout_engine.sdc $(ENGINE_RESULTS)/1_2_yosys.sdc
 	$(call orfs,engine,do-1_synth)
 
-$(ENGINE_RESULTS)/2_floorplan.odb: $(ENGINE_RESULTS)/1_synth.odb $(HUB_PIN_ORDER) flow/engine/layout.mk \
+$(ENGINE_RESULTS)/2_floorplan.odb: $(ENGINE_RESULTS)/1_synth.odb $(HUB_PIN_ORDER) flow/engine/floorplan.mk \
 		flow/engine/outline.tcl flow/engine/macros.tcl flow/engine/pins.tcl flow/engine/pdn.tcl \
 		flow/scripts/scan_swap.tcl flow/scripts/pins.tcl
 	$(call orfs,engine,do-floorplan)
 
-$(ENGINE_RESULTS)/3_3_place_gp.odb: $(ENGINE_RESULTS)/2_floorplan.odb flow/scripts/connect_supplies.tcl
+$(ENGINE_RESULTS)/3_3_place_gp.odb: $(ENGINE_RESULTS)/2_floorplan.odb flow/engine/place.mk \
+		flow/scripts/connect_supplies.tcl
 	$(call orfs,engine,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 
-$(ENGINE_RESULTS)/3_place.odb: $(ENGINE_RESULTS)/3_3_place_gp.odb
+$(ENGINE_RESULTS)/3_place.odb: $(ENGINE_RESULTS)/3_3_place_gp.odb flow/scripts/place_repair.tcl
 	$(call orfs,engine,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 
 .PHONY: engine-synth engine-floorplan engine-gpl engine-place
@@ -141,6 +149,11 @@ CHECK_STAGE ?= 3_place
 slice-check engine-check: %-check:
 	$(call orfs,$*,run,RUN_SCRIPT=$(CURDIR)/flow/scripts/check_layout.tcl \
 		RUN_LOG_NAME_STEM=check_$(CHECK_STAGE) CHECK_STAGE=$(CHECK_STAGE) CHECK_LEVEL=$*)
+
+.PHONY: slice-timing engine-timing
+slice-timing engine-timing: %-timing:
+	$(call orfs,$*,run,RUN_SCRIPT=$(CURDIR)/flow/scripts/report_timing.tcl \
+		RUN_LOG_NAME_STEM=timing_$(CHECK_STAGE) CHECK_STAGE=$(CHECK_STAGE))
 
 .PHONY: slice-ci-check engine-ci-check
 slice-ci-check engine-ci-check: %-ci-check:

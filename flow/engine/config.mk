@@ -23,4 +23,5 @@ export TYPICAL_MACRO_LIBS = $(REPO)/build/slice/relayout_slice_TT.lib
 export FAST_MACRO_LIBS = $(REPO)/build/slice/relayout_slice_FF.lib
 export GDS_ALLOW_EMPTY = fake.*
 
-include $(REPO)/flow/engine/layout.mk
+include $(REPO)/flow/engine/floorplan.mk
+include $(REPO)/flow/engine/place.mk

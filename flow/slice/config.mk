@@ -17,4 +17,5 @@ export TYPICAL_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64_typical.
 export FAST_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64_fast.lib
 export GDS_ALLOW_EMPTY = fake.*
 
-include $(REPO)/flow/slice/layout.mk
+include $(REPO)/flow/slice/floorplan.mk
+include $(REPO)/flow/slice/place.mk

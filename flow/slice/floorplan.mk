@@ -1,4 +1,4 @@
-# relayout_slice: floorplan and placement
+# relayout_slice: floorplan
 
 # Floorplan
 export PRE_FLOORPLAN_TCL = $(REPO)/flow/slice/outline.tcl
@@ -11,15 +11,8 @@ export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(REPO)/flow/slice/pdn.tcl
 
 # Routing layers
+export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 export MIN_CLK_ROUTING_LAYER = M4
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
-
-# Placement
-# Buffers that placement adds have no supply connections until
-# global_connect runs again, so each step that adds cells ends with it.
-export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(REPO)/flow/scripts/connect_supplies.tcl
-export POST_RESIZE_TCL = $(REPO)/flow/scripts/connect_supplies.tcl
-export POST_DETAIL_PLACE_TCL = $(REPO)/flow/scripts/connect_supplies.tcl
