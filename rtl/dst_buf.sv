@@ -1,15 +1,19 @@
 // Destination ring: two SRAMs side by side, write port shared by xbar and fmask_enc
 //
-// The crossbar has the write port first. Read data for lane_tx comes back in
-// the third cycle after the request.
+// The mask encoder has the write port first, except while the crossbar asks
+// for it: the crossbar's reader then relies on the writer finishing its
+// block in time. Read data for lane_tx comes back in the third cycle after
+// the request.
 
 module dst_buf (
   input  logic         clk,
   input  logic         rst_n,
 
   input  logic         cross_request,
+  input  logic         cross_priority,
   input  logic [6:0]   cross_address,
   input  logic [127:0] cross_data,
+  output logic         cross_grant,
 
   input  logic         mask_request,
   input  logic [6:0]   mask_address,
@@ -27,7 +31,8 @@ module dst_buf (
   logic [6:0]   write_address;
   logic [127:0] write_data;
 
-  assign mask_grant = mask_request && !cross_request;
+  assign cross_grant = cross_request && (cross_priority || !mask_request);
+  assign mask_grant = mask_request && !cross_grant;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -38,8 +43,8 @@ module dst_buf (
   end
 
   always_ff @(posedge clk) begin
-    write_address <= cross_request ? cross_address : mask_address;
-    write_data <= cross_request ? cross_data : mask_data;
+    write_address <= cross_grant ? cross_address : mask_address;
+    write_data <= cross_grant ? cross_data : mask_data;
   end
 
   // Read input registers

@@ -3,7 +3,6 @@
 // Once the crossbar has reserved a tile in the destination ring, we pack its
 // new pointers in the destination encoding, four pixels a cycle, into a bit
 // accumulator and write every full 128-bit word at the head of the tile.
-// The crossbar has the write port first, so a word waits for a free cycle.
 // The pointer buffer is released as soon as the last pixels have been read.
 
 module fmask_enc (

@@ -293,6 +293,8 @@ module relayout_slice #(
   logic [127:0] mask_write_data;
   logic         mask_write_grant;
   logic         cross_write_request;
+  logic         cross_write_priority;
+  logic         cross_write_grant;
   logic [6:0]   cross_write_address;
   logic [127:0] cross_write_data;
   logic [7:0]   dst_released;
@@ -339,9 +341,11 @@ module relayout_slice #(
     .read_return   (cross_return),
     .read_data     (src_data),
     .dst_released  (dst_released),
-    .write_request (cross_write_request),
-    .write_address (cross_write_address),
-    .write_data    (cross_write_data),
+    .write_request  (cross_write_request),
+    .write_priority (cross_write_priority),
+    .write_address  (cross_write_address),
+    .write_data     (cross_write_data),
+    .write_grant    (cross_write_grant),
     .tile_done     (tile_done),
     .tile_size     (tile_size),
     .tile_last     (tile_last)
@@ -359,9 +363,11 @@ module relayout_slice #(
   dst_buf u_dst_buf (
     .clk           (clk),
     .rst_n         (reset_n),
-    .cross_request (cross_write_request),
-    .cross_address (cross_write_address),
-    .cross_data    (cross_write_data),
+    .cross_request  (cross_write_request),
+    .cross_priority (cross_write_priority),
+    .cross_address  (cross_write_address),
+    .cross_data     (cross_write_data),
+    .cross_grant    (cross_write_grant),
     .mask_request  (mask_write_request),
     .mask_address  (mask_write_address),
     .mask_data     (mask_write_data),

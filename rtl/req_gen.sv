@@ -269,7 +269,12 @@ module req_gen (
   logic [43:0] mask_address;
 
   assign read_active = planning && !measure && !requests_done;
-  assign data_length = (span_left > 9'd32) ? 5'd31 : 5'(span_left - 9'd1);
+  // A piece takes what the ring has room for, but at least 16 beats or the
+  // rest of the span, to keep the request count low.
+  logic [8:0] piece_limit;
+
+  assign piece_limit = (ring_free < 8'd32) ? {1'b0, ring_free} : 9'd32;
+  assign data_length = (span_left > piece_limit) ? 5'(piece_limit - 9'd1) : 5'(span_left - 9'd1);
   assign mask_address = {src_base(plan_word), 12'b0} + {20'b0, tile_offset[read_tile]};
 
   assign meta_load = !rq_valid && kind_space && (waiting != 3'd0) && (metas_ahead < 2'd2);
@@ -277,7 +282,7 @@ module req_gen (
                      && (tile_mask[read_tile] != 3'd0)
                      && ({5'b0, tile_mask[read_tile]} <= ring_free);
   assign data_load = !rq_valid && kind_space && !meta_load && read_active && read_phase
-                     && ({3'b0, data_length} + 8'd1 <= ring_free);
+                     && ((ring_free >= 8'd16) || ({1'b0, ring_free} >= span_left));
   assign read_load = meta_load || mask_load || data_load;
   assign meta_issue = meta_load;
 
@@ -351,7 +356,7 @@ module req_gen (
       end
       if (data_load) begin
         span_left <= span_left - 9'(data_length) - 9'd1;
-        if (span_left <= 9'd32) begin
+        if (span_left == 9'(data_length) + 9'd1) begin
           requests_done <= 1'b1;
         end
       end

@@ -40,8 +40,10 @@ module xbar (
   // destination ring
   input  logic [7:0]     dst_released,
   output logic           write_request,
+  output logic           write_priority,
   output logic [6:0]     write_address,
   output logic [127:0]   write_data,
+  input  logic           write_grant,
 
   // finished tiles
   output logic           tile_done,
@@ -176,6 +178,7 @@ module xbar (
       read_plane <= '0;
       read_half <= 1'b0;
       dst_reserved <= '0;
+      src_released <= '0;
     end else begin
       if (start) begin
         reading <= 1'b1;
@@ -190,6 +193,7 @@ module xbar (
             if (read_block == 2'd3) begin
               reading <= 1'b0;
               read_bank <= !read_bank;
+              src_released <= src_end[read_bank];
             end
           end else begin
             read_plane <= read_plane + 3'd1;
@@ -339,7 +343,7 @@ module xbar (
     end
   end
 
-  assign granted = stage_valid && write_request;
+  assign granted = write_request && write_grant;
   assign advance = next_ready && (!stage_valid || granted);
   assign last_write = granted && stage_block_end;
 
@@ -401,7 +405,10 @@ module xbar (
   assign writes_left = {dst_planes[work_bank], 1'b0} + 4'd2 - write_index;
 
   // Writer stage X2
+  // With a second block claimed, the writer must not be held up by the mask
+  // encoder, or the second block would land before the first is copied.
   assign write_request = stage_valid && work_full && (work_parity == stage_parity);
+  assign write_priority = (claims == 2'd2);
   assign write_address = stage_address;
 
   always_comb begin
@@ -459,7 +466,6 @@ module xbar (
       written <= '0;
       masked <= '0;
       done_bank <= 1'b0;
-      src_released <= '0;
     end else begin
       if (start) begin
         started[read_bank] <= 1'b1;
@@ -475,7 +481,6 @@ module xbar (
         written[done_bank] <= 1'b0;
         masked[done_bank] <= 1'b0;
         done_bank <= !done_bank;
-        src_released <= src_end[done_bank];
       end
     end
   end
