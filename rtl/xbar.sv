@@ -150,7 +150,7 @@ module xbar (
   logic       claim_head;
   logic       new_block;
   logic       block_allowed;
-  logic [3:0] writes_left;
+  logic [4:0] writes_left;
   logic       work_full;
   logic [9:0] read_offset;
   logic [9:0] read_pointer;
@@ -160,7 +160,7 @@ module xbar (
 
   assign new_block = (read_plane == 3'd0) && !read_half;
   assign block_allowed = !new_block || (claims == 2'd0)
-                         || ((claims == 2'd1) && (!work_full || writes_left <= 4'd4));
+                         || ((claims == 2'd1) && (!work_full || writes_left <= 5'd4));
   assign read_offset = 10'(src_mask[read_bank]) + {4'b0, read_plane, 3'b0}
                        + 10'(block_word(src_tiling[read_bank], read_block, read_half));
   assign read_pointer = src_start[read_bank] + read_offset;
@@ -260,6 +260,13 @@ module xbar (
 
     always_ff @(posedge load_clk) begin
       load[slot*128 +: 128] <= read_data;
+    end
+  end
+
+  // A word must never land on a full load bank that is not being copied out.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(read_return && load_full && !copy));
     end
   end
 
@@ -390,7 +397,7 @@ module xbar (
   end
 
   // Writes left in the work bank's block, for the reader's claim rule
-  logic [3:0] write_index;
+  logic [4:0] write_index;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -398,17 +405,17 @@ module xbar (
     end else if (last_write) begin
       write_index <= '0;
     end else if (granted) begin
-      write_index <= write_index + 4'd1;
+      write_index <= write_index + 5'd1;
     end
   end
 
-  assign writes_left = {dst_planes[work_bank], 1'b0} + 4'd2 - write_index;
+  assign writes_left = {1'b0, dst_planes[work_bank], 1'b0} + 5'd2 - write_index;
 
   // Writer stage X2
   // With a second block claimed, the writer must not be held up by the mask
   // encoder, or the second block would land before the first is copied.
   assign write_request = stage_valid && work_full && (work_parity == stage_parity);
-  assign write_priority = (claims == 2'd2);
+  assign write_priority = (claims == 2'd2) || claim_push;
   assign write_address = stage_address;
 
   always_comb begin
