@@ -154,12 +154,21 @@ module req_gen (
   endfunction
 
   // Source ring credits
+  // The free count is registered. Requests are at least two cycles apart,
+  // so it always includes the previous request's reservation.
   logic [9:0] reserved;
   logic [9:0] ring_used;
   logic [7:0] ring_free;
 
   assign ring_used = reserved - src_released;
-  assign ring_free = 8'(10'd128 - ring_used);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ring_free <= 8'd128;
+    end else begin
+      ring_free <= 8'(10'd128 - ring_used);
+    end
+  end
 
   // Metadata requests run ahead of the plan by up to two runs.
   logic [1:0] metas_ahead;
@@ -460,7 +469,7 @@ module req_gen (
   // Write side: the granted tiles of the oldest unwritten run
   logic        write_open;
   logic        write_complete;
-  logic [23:0] write_start;
+  logic [23:0] write_offset;
   logic [8:0]  committed;
   logic [8:0]  requested;
   logic [8:0]  pending;
@@ -491,7 +500,7 @@ module req_gen (
 
   always_ff @(posedge clk) begin
     if (piece_load) begin
-      wq_addr <= {dst_base(write_word), 12'b0} + {20'b0, 24'(write_start + 24'(requested))};
+      wq_addr <= {dst_base(write_word), 12'b0} + {20'b0, write_offset};
       wq_len <= piece_length;
     end else if (meta_write_load) begin
       wq_addr <= {dst_base(write_word), 12'b0} + {26'b0, group_index(write_word)};
@@ -535,9 +544,12 @@ module req_gen (
     end
   end
 
+  // Offsets wrap modulo 2^24 like the allocator's.
   always_ff @(posedge clk) begin
     if (grant_pop && !write_open) begin
-      write_start <= grant_base;
+      write_offset <= grant_base;
+    end else if (piece_load) begin
+      write_offset <= write_offset + 24'(piece_length) + 24'd1;
     end
   end
 

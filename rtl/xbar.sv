@@ -152,7 +152,6 @@ module xbar (
   logic       block_allowed;
   logic [4:0] writes_left;
   logic       work_full;
-  logic [9:0] read_offset;
   logic [9:0] read_pointer;
   logic [9:0] read_lead;
   logic       arrived;
@@ -161,14 +160,38 @@ module xbar (
   assign new_block = (read_plane == 3'd0) && !read_half;
   assign block_allowed = !new_block || (claims == 2'd0)
                          || ((claims == 2'd1) && (!work_full || writes_left <= 5'd4));
-  assign read_offset = 10'(src_mask[read_bank]) + {4'b0, read_plane, 3'b0}
-                       + 10'(block_word(src_tiling[read_bank], read_block, read_half));
-  assign read_pointer = src_start[read_bank] + read_offset;
   assign read_lead = src_written - read_pointer;
   assign arrived = (read_lead != 10'd0) && !read_lead[9];
   assign read_request = reading && block_allowed && arrived;
   assign read_address = read_pointer[6:0];
   assign issue = read_request && read_grant;
+
+  // Successor of the current read, ready before the grant so that the grant
+  // only selects it
+  logic [1:0] successor_block;
+  logic [2:0] successor_plane;
+  logic       successor_half;
+  logic       tile_end;
+  logic [9:0] successor_pointer;
+
+  always_comb begin
+    successor_block = read_block;
+    successor_plane = read_plane;
+    successor_half = !read_half;
+    tile_end = 1'b0;
+    if (read_half) begin
+      if (read_plane == src_planes[read_bank]) begin
+        successor_plane = '0;
+        successor_block = read_block + 2'd1;
+        tile_end = (read_block == 2'd3);
+      end else begin
+        successor_plane = read_plane + 3'd1;
+      end
+    end
+  end
+
+  assign successor_pointer = src_start[read_bank] + 10'(src_mask[read_bank]) + {4'b0, successor_plane, 3'b0}
+                             + 10'(block_word(src_tiling[read_bank], successor_block, successor_half));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -185,21 +208,24 @@ module xbar (
         dst_reserved <= dst_reserved + {1'b0, start_size};
       end
       if (issue) begin
-        read_half <= !read_half;
-        if (read_half) begin
-          if (read_plane == src_planes[read_bank]) begin
-            read_plane <= '0;
-            read_block <= read_block + 2'd1;
-            if (read_block == 2'd3) begin
-              reading <= 1'b0;
-              read_bank <= !read_bank;
-              src_released <= src_end[read_bank];
-            end
-          end else begin
-            read_plane <= read_plane + 3'd1;
-          end
+        read_block <= successor_block;
+        read_plane <= successor_plane;
+        read_half <= successor_half;
+        if (tile_end) begin
+          reading <= 1'b0;
+          read_bank <= !read_bank;
+          src_released <= src_end[read_bank];
         end
       end
+    end
+  end
+
+  // Block 0, half 0 of every tiling is word 0 of the plane.
+  always_ff @(posedge clk) begin
+    if (start) begin
+      read_pointer <= start_record[9:0] + 10'(mask_words(start_record[14:13], start_record[15], start_record[12:10]));
+    end else if (issue) begin
+      read_pointer <= successor_pointer;
     end
   end
 
@@ -415,7 +441,7 @@ module xbar (
   // With a second block claimed, the writer must not be held up by the mask
   // encoder, or the second block would land before the first is copied.
   assign write_request = stage_valid && work_full && (work_parity == stage_parity);
-  assign write_priority = (claims == 2'd2) || claim_push;
+  assign write_priority = (claims == 2'd2) || (reading && new_block && (claims == 2'd1));
   assign write_address = stage_address;
 
   always_comb begin
