@@ -1,4 +1,4 @@
-include = "signoff/engine.limits.toml"
+include = ["signoff/engine.limits.toml", "constraints/engine_bumps.toml"]
 design = "design.json"
 
 # About 206,000 cells flat with the slices' views
