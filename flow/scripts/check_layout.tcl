@@ -41,6 +41,18 @@ proc is_buffer {master_name} {
   return [regexp {^(BUF|HB|INV|CKINV)} $master_name]
 }
 
+# Net that drives a net through any chain of non-inverting buffers
+proc source_net {net} {
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
+
 set macros {}
 set cells {}
 foreach inst [$block getInsts] {
@@ -248,7 +260,8 @@ foreach inst $cells {
   if {$net eq "NULL"} {
     lappend loose_enables [$inst getName]
   }
-  if {[[$inst findITerm SI] getNet] ne [[$inst findITerm D] getNet]} {
+  # Repair may buffer SI apart from D, which leaves the chain unstitched.
+  if {[source_net [[$inst findITerm SI] getNet]] ne [source_net [[$inst findITerm D] getNet]]} {
     set stitched 1
   }
 }
@@ -264,7 +277,7 @@ if {$stitched} {
 } else {
   report_check scan_capacity [expr {$flops <= 1000 * $chains}] \
     "$flops flops for $chains chains of at most 1,000"
-  puts "SKIP scan_chains: not stitched yet (every SI is tied to its flop's D), so chain lengths are not measured"
+  puts "SKIP scan_chains: not stitched yet (every SI takes its flop's own D), so chain lengths are not measured"
 }
 
 # Routing layers
