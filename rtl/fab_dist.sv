@@ -70,9 +70,8 @@ module fab_dist (
     assign held_request[s] = request;
   end
 
-  // round-robin arbiter
-  // The pick is registered a cycle ahead, so the wide request mux into the
-  // pin registers is selected straight from flops.
+  // The round-robin pick is registered a cycle ahead, so the wide request mux
+  // into the pin registers is selected straight from flops.
   logic [7:0] picked;
   logic [2:0] picked_slice;
   logic [7:0] candidates;
