@@ -84,7 +84,6 @@ module xbar (
 
   // Tile contexts, one for each bank
   logic [9:0] src_start [2];
-  logic [9:0] src_end [2];
   logic [2:0] src_mask [2];
   logic [2:0] src_planes [2];
   logic [1:0] src_tiling [2];
@@ -122,9 +121,6 @@ module xbar (
   always_ff @(posedge clk) begin
     if (start) begin
       src_start[read_bank] <= start_record[9:0];
-      src_end[read_bank] <= start_record[9:0] + 10'(mask_words(start_record[14:13], start_record[15],
-                                                               start_record[12:10]))
-                            + {3'b0, start_record[12:10], 3'b0} + 10'd8;
       src_mask[read_bank] <= mask_words(start_record[14:13], start_record[15], start_record[12:10]);
       src_planes[read_bank] <= start_record[12:10];
       src_tiling[read_bank] <= start_record[17:16];
@@ -190,6 +186,14 @@ module xbar (
     end
   end
 
+  // In the last block each plane is finished in turn, so the ring is freed
+  // up to the end of that plane.
+  logic       plane_done;
+  logic [9:0] plane_end;
+
+  assign plane_done = (read_block == 2'd3) && read_half;
+  assign plane_end = src_start[read_bank] + 10'(src_mask[read_bank]) + {3'b0, read_plane + 4'd1, 3'b0};
+
   assign successor_pointer = src_start[read_bank] + 10'(src_mask[read_bank]) + {4'b0, successor_plane, 3'b0}
                              + 10'(block_word(src_tiling[read_bank], successor_block, successor_half));
 
@@ -211,10 +215,12 @@ module xbar (
         read_block <= successor_block;
         read_plane <= successor_plane;
         read_half <= successor_half;
+        if (plane_done) begin
+          src_released <= plane_end;
+        end
         if (tile_end) begin
           reading <= 1'b0;
           read_bank <= !read_bank;
-          src_released <= src_end[read_bank];
         end
       end
     end
