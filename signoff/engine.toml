@@ -35,17 +35,23 @@ lib = { slow = "build/slice/relayout_slice_SS.lib", typical = "build/slice/relay
 # for each of its SRAMs, so no macro_mw is set at this level.
 
 # Asynchronous resets
+# Shift mode only shifts the chains and is not searched for crossings.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "axil_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each into the two-flop synchronizer of its domain's reset chain"
 
+# Slice outputs without a clock in the slice's Liberty
 [[crossing]]
-scheme = "reset"
-from = ["rst_n", "axil_rst_n"]
-modes = ["shift"]
-reason = "in shift the synchronizer flops are links of their scan chains and the tester holds both resets inactive"
+scheme = "static"
+from = ["u_slice*.stat_ptr_err"]
+reason = "the reserved pointer error leaves each slice from a kept tie cell and never switches in this revision"
+
+[[crossing]]
+scheme = "static"
+from = ["u_slice*.scan_out"]
+reason = "each slice ties its scan outputs low until its chains are stitched"
 
 [[inserted]]
 hold = { scan_en = 0 }
