@@ -467,12 +467,26 @@ module req_gen (
   end
 
   // Write side: the granted tiles of the oldest unwritten run
+  // A run's tiles follow each other in the destination, so their data goes
+  // out in pieces of up to 32 beats across tile boundaries. Offsets wrap
+  // modulo 2^24 but a tile's data does not, so when the data so far has run
+  // past 2^24 the next tile starts a new segment at its wrapped base, and no
+  // piece crosses into it.
   logic        write_open;
   logic        write_complete;
-  logic [23:0] write_offset;
+  logic [24:0] write_offset;
+  logic [24:0] linear_end;
+  logic        crossed;
+  logic        split;
+  logic [8:0]  split_point;
+  logic [23:0] split_base;
   logic [8:0]  committed;
   logic [8:0]  requested;
+  logic [8:0]  limit;
   logic [8:0]  pending;
+  logic [8:0]  piece_end;
+  logic        piece_closes;
+  logic        segment_now;
   logic [3:0]  write_requests;
   logic [3:0]  request_count [4];
   logic [3:0]  written;
@@ -482,11 +496,16 @@ module req_gen (
   logic [97:0] write_word;
 
   assign write_word = runs[write_run];
-  assign pending = committed - requested;
+  assign limit = split ? split_point : committed;
+  assign pending = limit - requested;
   assign piece_length = (pending > 9'd32) ? 5'd31 : 5'(pending - 9'd1);
+  assign piece_end = requested + 9'(piece_length) + 9'd1;
   assign grant_pop = grant_valid && !write_complete;
-  assign piece_load = !wq_valid && (pending != 9'd0) && ((pending >= 9'd32) || write_complete);
+  assign piece_load = !wq_valid && (pending != 9'd0) && ((pending >= 9'd32) || write_complete || split);
   assign meta_write_load = !wq_valid && write_complete && (pending == 9'd0);
+  assign crossed = write_open && linear_end[24];
+  assign piece_closes = piece_load && (piece_end == committed);
+  assign segment_now = grant_pop && crossed && ((requested == committed) || piece_closes);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -500,7 +519,7 @@ module req_gen (
 
   always_ff @(posedge clk) begin
     if (piece_load) begin
-      wq_addr <= {dst_base(write_word), 12'b0} + {20'b0, write_offset};
+      wq_addr <= {dst_base(write_word), 12'b0} + {19'b0, write_offset};
       wq_len <= piece_length;
     end else if (meta_write_load) begin
       wq_addr <= {dst_base(write_word), 12'b0} + {26'b0, group_index(write_word)};
@@ -512,6 +531,7 @@ module req_gen (
     if (!rst_n) begin
       write_open <= 1'b0;
       write_complete <= 1'b0;
+      split <= 1'b0;
       committed <= '0;
       requested <= '0;
       write_requests <= '0;
@@ -525,8 +545,13 @@ module req_gen (
           write_complete <= 1'b1;
         end
       end
+      if (grant_pop && crossed && !segment_now) begin
+        split <= 1'b1;
+      end else if (piece_load && split && (piece_end == split_point)) begin
+        split <= 1'b0;
+      end
       if (piece_load) begin
-        requested <= requested + 9'(piece_length) + 9'd1;
+        requested <= piece_end;
         write_requests <= write_requests + 4'd1;
       end
       if (meta_write_load) begin
@@ -544,12 +569,26 @@ module req_gen (
     end
   end
 
-  // Offsets wrap modulo 2^24 like the allocator's.
   always_ff @(posedge clk) begin
-    if (grant_pop && !write_open) begin
-      write_offset <= grant_base;
+    if (grant_pop && crossed) begin
+      split_point <= committed;
+      split_base <= grant_base;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grant_pop) begin
+      linear_end <= ((!write_open || crossed) ? {1'b0, grant_base} : linear_end) + 25'(grant_size);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((grant_pop && !write_open) || segment_now) begin
+      write_offset <= {1'b0, grant_base};
+    end else if (piece_load && split && (piece_end == split_point)) begin
+      write_offset <= {1'b0, split_base};
     end else if (piece_load) begin
-      write_offset <= write_offset + 24'(piece_length) + 24'd1;
+      write_offset <= write_offset + 25'(piece_length) + 25'd1;
     end
   end
 
