@@ -189,13 +189,17 @@ module fmask_dec #(
       .gated_clk   (slot_clk)
     );
 
+    logic [127:0] word;
+
     always_ff @(posedge slot_clk) begin
       if (shifting) begin
-        mask[128*slot +: 128] <= shifted[128*slot +: 128];
+        word <= shifted[128*slot +: 128];
       end else begin
-        mask[128*slot +: 128] <= read_data;
+        word <= read_data;
       end
     end
+
+    assign mask[128*slot +: 128] = word;
   end
 
   // Unpack one group of pixels

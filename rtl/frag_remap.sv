@@ -44,6 +44,7 @@ module frag_remap #(
   localparam int LANES = PIXELS_PER_CYCLE;
   localparam int GROUPS = 32 / PIXELS_PER_CYCLE;
   localparam int GROUP_BITS = $clog2(GROUPS);
+  localparam int LANE_BITS = $clog2(LANES);
 
   // Tile context
   // The decoder holds its record until the cycle after its last pixels, so
@@ -79,9 +80,12 @@ module frag_remap #(
   logic [LANES*8-1:0]    stage_sets;
   logic [LANES*5-1:0]    stage_index;
 
+  logic [GROUP_BITS-1:0] current_group;
   logic [LANES*24-1:0]   mapped;
   logic [LANES*8-1:0]    sets;
   logic [LANES*5-1:0]    index;
+
+  assign current_group = pixels_first ? '0 : group;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -106,7 +110,7 @@ module frag_remap #(
       end
 
       // source pixel to (x, y) to destination pixel
-      pixel = 5'(int'(pixels_first ? GROUP_BITS'(0) : group) * LANES + lane);
+      pixel = {current_group, LANE_BITS'(lane)};
       word = pixel[4:2];
       slot = pixel[1:0];
       unique case (src_tiling)
@@ -232,9 +236,13 @@ module frag_remap #(
       .gated_clk   (pointers_clk)
     );
 
+    logic [23:0] pointers_word;
+
     always_ff @(posedge pointers_clk) begin
-      new_pointers[entry*24 +: 24] <= pointers_in;
+      pointers_word <= pointers_in;
     end
+
+    assign new_pointers[entry*24 +: 24] = pointers_word;
 
     for (genvar bank = 0; bank < 2; bank++) begin : g_bank
       logic set_clk;
@@ -246,9 +254,13 @@ module frag_remap #(
         .gated_clk   (set_clk)
       );
 
+      logic [7:0] set_word;
+
       always_ff @(posedge set_clk) begin
-        referenced[bank*256 + entry*8 +: 8] <= set_in;
+        set_word <= set_in;
       end
+
+      assign referenced[bank*256 + entry*8 +: 8] = set_word;
     end
   end
 

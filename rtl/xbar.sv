@@ -290,9 +290,13 @@ module xbar (
       .gated_clk   (load_clk)
     );
 
+    logic [127:0] word;
+
     always_ff @(posedge load_clk) begin
-      load[slot*128 +: 128] <= read_data;
+      word <= read_data;
     end
+
+    assign load[slot*128 +: 128] = word;
   end
 
   // A word must never land on a full load bank that is not being copied out.
@@ -320,9 +324,13 @@ module xbar (
       .gated_clk   (work_clk)
     );
 
+    logic [255:0] words;
+
     always_ff @(posedge work_clk) begin
-      work[plane*256 +: 256] <= load[plane*256 +: 256];
+      words <= load[plane*256 +: 256];
     end
+
+    assign work[plane*256 +: 256] = words;
   end
 
   always_ff @(posedge clk) begin
