@@ -6,10 +6,24 @@ load_design $stage.odb [file tail [lindex [find_sdc_file $stage.odb] 1]]
 estimate_parasitics -placement
 
 puts "Timing of $::env(DESIGN_NAME) at $stage"
+# Worst of the paths found, one for each path group
+proc worst_path {paths} {
+  set worst ""
+  foreach path $paths {
+    if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+      set worst $path
+    }
+  }
+  return $worst
+}
+
 report_wns -max
 report_tns -max
 foreach scene $::env(CORNERS) {
-  set worst [find_timing_paths -path_delay max -scenes $scene -group_path_count 1]
+  set worst [worst_path [find_timing_paths -path_delay max -scenes $scene -group_path_count 1]]
+  if {$worst eq ""} {
+    error "report_timing: no setup path at $scene"
+  }
   puts "Worst setup slack at $scene: [format %.1f [get_property $worst slack]] ps"
 }
 
@@ -17,7 +31,7 @@ foreach scene $::env(CORNERS) {
 # apart from the functional paths.
 set functional_inputs [delete_from_list [all_inputs -no_clocks] [get_ports scan_en]]
 foreach {label from} [list registers [all_registers -clock_pins] "inputs other than scan_en" $functional_inputs] {
-  set worst [find_timing_paths -path_delay max -scenes slow -from $from -group_path_count 1]
+  set worst [worst_path [find_timing_paths -path_delay max -scenes slow -from $from -group_path_count 1]]
   if {$worst ne ""} {
     puts [format "Worst setup slack at slow from %s: %.1f ps, %s -> %s" $label [get_property $worst slack] \
       [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
