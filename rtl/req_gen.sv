@@ -372,11 +372,23 @@ module req_gen (
     end
   end
 
+  // The data address moves on in the cycle after a request is loaded, out of
+  // the path that sizes the request. No request can be loaded in that cycle.
+  logic data_step;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      data_step <= 1'b0;
+    end else begin
+      data_step <= data_load;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (measure) begin
       data_address <= {src_base(plan_word), 12'b0} + {20'b0, tile_offset[first]};
-    end else if (data_load) begin
-      data_address <= data_address + 44'(data_length) + 44'd1;
+    end else if (data_step) begin
+      data_address <= data_address + 44'(rq_len) + 44'd1;
     end
   end
 
