@@ -52,14 +52,14 @@ module fmask_dec #(
   // Current tile
   logic [9:0] start;
   logic [2:0] count;
-  logic [1:0] lg_samples;
+  logic [1:0] sample_bits;
   logic       fixed;
   logic       report;
   logic       convert;
 
   assign start = tile_record[9:0];
   assign count = tile_record[12:10];
-  assign lg_samples = tile_record[14:13] + 2'd1;
+  assign sample_bits = tile_record[14:13] + 2'd1;
   assign fixed = tile_record[15];
   assign report = tile_record[26];
   assign convert = tile_record[27];
@@ -77,7 +77,7 @@ module fmask_dec #(
 
   always_comb begin
     if (fixed) begin
-      width = lg_samples;
+      width = sample_bits;
     end else if (count == 3'd0) begin
       width = 2'd0;
     end else if (count == 3'd1) begin
@@ -89,7 +89,7 @@ module fmask_dec #(
     end
   end
 
-  assign pixel_bits = {3'b0, width} << lg_samples;
+  assign pixel_bits = {3'b0, width} << sample_bits;
   assign mask_words = 3'((pixel_bits + 5'd3) >> 2);
 
   // Fetch
@@ -215,16 +215,16 @@ module fmask_dec #(
       for (int sample = 0; sample < 8; sample++) begin
         logic [2:0] raw;
         raw = '0;
-        for (int lg = 1; lg <= 3; lg++) begin
+        for (int shift = 1; shift <= 3; shift++) begin
           for (int w = 1; w <= 3; w++) begin
-            if (lg_samples == 2'(lg) && width == 2'(w)) begin
+            if (sample_bits == 2'(shift) && width == 2'(w)) begin
               for (int b = 0; b < w; b++) begin
-                raw[b] = window[(lane * (1 << lg) + sample) * w + b];
+                raw[b] = window[(lane * (1 << shift) + sample) * w + b];
               end
             end
           end
         end
-        if (sample >= (1 << lg_samples)) begin
+        if (sample >= (1 << sample_bits)) begin
           raw = '0;
         end else if (raw > count) begin
           raw = '0;

@@ -32,13 +32,13 @@ module fmask_enc (
   state_t state;
 
   // Destination shape
-  logic [1:0] lg_samples;
+  logic [1:0] sample_bits;
   logic [1:0] width;
   logic [4:0] pixel_bits;
 
   always_ff @(posedge clk) begin
     if (start) begin
-      lg_samples <= tile_record[19:18] + 2'd1;
+      sample_bits <= tile_record[19:18] + 2'd1;
       if (tile_record[20]) begin
         width <= tile_record[19:18] + 2'd1;
       end else if (tile_count == 3'd0) begin
@@ -53,7 +53,7 @@ module fmask_enc (
     end
   end
 
-  assign pixel_bits = {3'b0, width} << lg_samples;
+  assign pixel_bits = {3'b0, width} << sample_bits;
 
   // Four pixels of the destination mask
   logic [2:0]   group;
@@ -66,13 +66,13 @@ module fmask_enc (
 
   always_comb begin
     chunk = '0;
-    for (int lg = 1; lg <= 3; lg++) begin
+    for (int shift = 1; shift <= 3; shift++) begin
       for (int w = 1; w <= 3; w++) begin
-        if (lg_samples == 2'(lg) && width == 2'(w)) begin
+        if (sample_bits == 2'(shift) && width == 2'(w)) begin
           for (int pixel = 0; pixel < 4; pixel++) begin
-            for (int sample = 0; sample < (1 << lg); sample++) begin
+            for (int sample = 0; sample < (1 << shift); sample++) begin
               for (int b = 0; b < w; b++) begin
-                chunk[(pixel * (1 << lg) + sample) * w + b] = pixels[pixel*24 + sample*3 + b];
+                chunk[(pixel * (1 << shift) + sample) * w + b] = pixels[pixel*24 + sample*3 + b];
               end
             end
           end

@@ -50,11 +50,11 @@ module frag_remap #(
   // The decoder holds its record until the cycle after its last pixels, so
   // stage A reads it directly and later stages use our own copy.
   logic [27:0] record;
-  logic [1:0]  src_lg;
+  logic [1:0]  src_sample_bits;
   logic [1:0]  src_tiling;
-  logic [1:0]  dst_lg;
+  logic [1:0]  dst_sample_bits;
   logic [1:0]  dst_tiling;
-  logic [1:0]  size_lg;
+  logic [1:0]  size_sample_bits;
   logic        dst_fixed;
   logic        convert;
 
@@ -64,11 +64,11 @@ module frag_remap #(
     end
   end
 
-  assign src_lg = tile_record[14:13] + 2'd1;
+  assign src_sample_bits = tile_record[14:13] + 2'd1;
   assign src_tiling = tile_record[17:16];
-  assign dst_lg = tile_record[19:18] + 2'd1;
+  assign dst_sample_bits = tile_record[19:18] + 2'd1;
   assign dst_tiling = tile_record[22:21];
-  assign size_lg = record[19:18] + 2'd1;
+  assign size_sample_bits = record[19:18] + 2'd1;
   assign dst_fixed = record[20];
   assign convert = record[27];
 
@@ -99,9 +99,9 @@ module frag_remap #(
       for (int sample = 0; sample < 8; sample++) begin
         logic [2:0] source;
         logic [2:0] pointer;
-        source = 3'((sample << src_lg) >> dst_lg);
+        source = 3'((sample << src_sample_bits) >> dst_sample_bits);
         pointer = pixels_pointers[lane*24 + source*3 +: 3];
-        if (sample >= (1 << dst_lg)) begin
+        if (sample >= (1 << dst_sample_bits)) begin
           pointer = '0;
         end else begin
           sets[lane*8 + int'(pointer)] = 1'b1;
@@ -275,7 +275,7 @@ module frag_remap #(
 
   always_comb begin
     if (dst_fixed) begin
-      width = size_lg;
+      width = size_sample_bits;
     end else if (fragments <= 4'd1) begin
       width = 2'd0;
     end else if (fragments == 4'd2) begin
@@ -287,7 +287,7 @@ module frag_remap #(
     end
   end
 
-  assign pixel_bits = {3'b0, width} << size_lg;
+  assign pixel_bits = {3'b0, width} << size_sample_bits;
   assign mask_words = 3'((pixel_bits + 5'd3) >> 2);
 
   always_ff @(posedge clk) begin

@@ -134,12 +134,12 @@ module req_gen (
 
   // Mask words of a tile
   function automatic logic [2:0] mask_words(input logic [4:0] format, input logic [2:0] count);
-    logic [1:0] lg;
+    logic [1:0] sample_bits;
     logic [1:0] width;
     logic [4:0] bits;
-    lg = format[1:0] + 2'd1;
+    sample_bits = format[1:0] + 2'd1;
     if (format[2]) begin
-      width = lg;
+      width = sample_bits;
     end else if (count == 3'd0) begin
       width = 2'd0;
     end else if (count == 3'd1) begin
@@ -149,7 +149,7 @@ module req_gen (
     end else begin
       width = 2'd3;
     end
-    bits = {3'b0, width} << lg;
+    bits = {3'b0, width} << sample_bits;
     return 3'((bits + 5'd3) >> 2);
   endfunction
 
@@ -393,6 +393,12 @@ module req_gen (
   end
 
   // Tile records: prepass masks, then the tiles themselves
+  // A record holds the tile's start in the source ring [9:0], its fragment
+  // count minus one [12:10], the source and destination formats [17:13] and
+  // [22:18], its place in the group [24:23], whether it is the run's last
+  // tile [25], whether its size is reported [26] and whether it is converted
+  // [27]. A prepass record is reported and not converted, and the tile's
+  // second record is then converted and not reported.
   logic [27:0] records [8];
   logic [2:0]  record_head;
   logic [2:0]  record_tail;

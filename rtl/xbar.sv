@@ -54,12 +54,12 @@ module xbar (
   // Mask words of a tile
   function automatic logic [2:0] mask_words(input logic [1:0] sample_code, input logic fixed,
                                             input logic [2:0] count);
-    logic [1:0] lg;
+    logic [1:0] sample_bits;
     logic [1:0] width;
     logic [4:0] bits;
-    lg = sample_code + 2'd1;
+    sample_bits = sample_code + 2'd1;
     if (fixed) begin
-      width = lg;
+      width = sample_bits;
     end else if (count == 3'd0) begin
       width = 2'd0;
     end else if (count == 3'd1) begin
@@ -69,7 +69,7 @@ module xbar (
     end else begin
       width = 2'd3;
     end
-    bits = {3'b0, width} << lg;
+    bits = {3'b0, width} << sample_bits;
     return 3'((bits + 5'd3) >> 2);
   endfunction
 
