@@ -87,8 +87,10 @@ if {$level eq "slice" && $stage eq "2_floorplan"} {
 if {$level eq "slice"} {
   set halo 2.0
   set intruders 0
-  # Before placement, tie cells sit on their loads' pins, inside the SRAMs.
-  set unsettled [expr {$stage eq "2_floorplan" ? {NONE UNPLACED PLACED} : {NONE UNPLACED}}]
+  # Only legal cells count. At the floorplan tie cells sit on their loads'
+  # pins inside the SRAMs, and global placement spreads cells over the
+  # halos, which the rows cut there keep clear once the cells are legalised.
+  set unsettled [expr {$stage in {2_floorplan 3_3_place_gp} ? {NONE UNPLACED PLACED} : {NONE UNPLACED}}]
   foreach inst $cells {
     set box [$inst getBBox]
     foreach macro $macros {

@@ -135,13 +135,20 @@ foreach inst [$block getInsts] {
 report_check supply_pins [expr {[llength $loose] == 0}] \
   "[llength $loose] supply pins off their net [lrange $loose 0 4]"
 
+# Before detailed placement the cells sit off their rows, so their rail
+# pins touch nothing. The grid is then checked alone, and the cells' supply
+# pins by their connections above.
+set grid_options {}
+if {$::env(CHECK_STAGE) in {2_floorplan 3_3_place_gp}} {
+  set grid_options -floorplanning
+}
 foreach net_name {VDD VSS} {
   if {[$block findNet $net_name] eq "NULL"} {
     report_check grid_$net_name 0 "no net $net_name"
     continue
   }
   utl::redirectStringBegin
-  set grid_failed [catch {check_power_grid -net $net_name} grid_result]
+  set grid_failed [catch {check_power_grid -net $net_name {*}$grid_options} grid_result]
   set messages [tool_messages [utl::redirectStringEnd]]
   report_check grid_$net_name [expr {!$grid_failed && $grid_result == 1 && [llength $messages] == 0}] \
     "check_power_grid gave $grid_result, [llength $messages] messages [join [lrange $messages 0 2] { | }]"
