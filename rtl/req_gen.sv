@@ -519,8 +519,9 @@ module req_gen (
   assign piece_length = (pending > 9'd32) ? 5'd31 : 5'(pending - 9'd1);
   assign piece_end = requested + 9'(piece_length) + 9'd1;
   assign grant_pop = grant_valid && !write_complete;
-  assign piece_load = !wq_valid && (pending != 9'd0) && ((pending >= 9'd32) || write_complete || split);
-  assign meta_write_load = !wq_valid && write_complete && (pending == 9'd0);
+  assign piece_load = !wq_valid && !offset_moved && (pending != 9'd0)
+                      && ((pending >= 9'd32) || write_complete || split);
+  assign meta_write_load = !wq_valid && !offset_moved && write_complete && (pending == 9'd0);
   assign crossed = write_open && linear_end[24];
   assign piece_closes = piece_load && (piece_end == committed);
   assign segment_now = grant_pop && crossed && ((requested == committed) || piece_closes);
@@ -535,12 +536,23 @@ module req_gen (
     end
   end
 
+  // Both addresses are summed a cycle ahead, out of the path that decides
+  // the piece. A piece waits one cycle after its offset has moved.
+  logic [43:0] piece_address;
+  logic [43:0] meta_address;
+  logic        offset_moved;
+
+  always_ff @(posedge clk) begin
+    piece_address <= {dst_base(write_word), 12'b0} + {19'b0, write_offset};
+    meta_address <= {dst_base(write_word), 12'b0} + {26'b0, group_index(write_word)};
+  end
+
   always_ff @(posedge clk) begin
     if (piece_load) begin
-      wq_addr <= {dst_base(write_word), 12'b0} + {19'b0, write_offset};
+      wq_addr <= piece_address;
       wq_len <= piece_length;
     end else if (meta_write_load) begin
-      wq_addr <= {dst_base(write_word), 12'b0} + {26'b0, group_index(write_word)};
+      wq_addr <= meta_address;
       wq_len <= 5'd0;
     end
   end
@@ -597,6 +609,14 @@ module req_gen (
   always_ff @(posedge clk) begin
     if (grant_pop) begin
       linear_end <= ((!write_open || crossed) ? {1'b0, grant_base} : linear_end) + 25'(grant_size);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      offset_moved <= 1'b0;
+    end else begin
+      offset_moved <= (grant_pop && !write_open) || segment_now || piece_load || meta_write_load;
     end
   end
 
