@@ -505,6 +505,7 @@ module req_gen (
   logic [8:0]  piece_end;
   logic        piece_closes;
   logic        segment_now;
+  logic        offset_moved;
   logic [3:0]  write_requests;
   logic [3:0]  request_count [4];
   logic [3:0]  written;
@@ -540,7 +541,6 @@ module req_gen (
   // the piece. A piece waits one cycle after its offset has moved.
   logic [43:0] piece_address;
   logic [43:0] meta_address;
-  logic        offset_moved;
 
   always_ff @(posedge clk) begin
     piece_address <= {dst_base(write_word), 12'b0} + {19'b0, write_offset};
