@@ -9,6 +9,8 @@ proc layout_image {} {
   gui::set_display_controls "Layers/*" visible true
   gui::set_display_controls "Instances/*" visible true
   gui::set_display_controls "Nets/*" visible true
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Shape Types/*" visible true
   gui::set_display_controls "Misc/Instances/Blockages" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
