@@ -275,7 +275,10 @@ module req_gen (
   logic        mask_load;
   logic        data_load;
   logic [4:0]  data_length;
+  logic [24:0] data_offset;
+  logic [43:0] meta_address;
   logic [43:0] mask_address;
+  logic        read_settling;
 
   assign read_active = planning && !measure && !requests_done;
   // A piece takes what the ring has room for, but at least 16 beats or the
@@ -284,13 +287,20 @@ module req_gen (
 
   assign piece_limit = (ring_free < 8'd32) ? {1'b0, ring_free} : 9'd32;
   assign data_length = (span_left > piece_limit) ? 5'(piece_limit - 9'd1) : 5'(span_left - 9'd1);
-  assign mask_address = {src_base(plan_word), 12'b0} + {20'b0, tile_offset[read_tile]};
 
-  assign meta_load = !rq_valid && kind_space && (waiting != 3'd0) && (metas_ahead < 2'd2);
-  assign mask_load = !rq_valid && kind_space && !meta_load && read_active && !read_phase
+  // Request addresses are summed a cycle ahead from registered offsets, and
+  // no request is loaded in the cycle after anything they depend on moved.
+  always_ff @(posedge clk) begin
+    meta_address <= {src_base(runs[meta_run]), 12'b0} + {26'b0, group_index(runs[meta_run])};
+    mask_address <= {src_base(plan_word), 12'b0} + {20'b0, tile_offset[read_tile]};
+    data_address <= {src_base(plan_word), 12'b0} + {19'b0, data_offset};
+  end
+
+  assign meta_load = !rq_valid && !read_settling && kind_space && (waiting != 3'd0) && (metas_ahead < 2'd2);
+  assign mask_load = !rq_valid && !read_settling && kind_space && !meta_load && read_active && !read_phase
                      && (tile_mask[read_tile] != 3'd0)
                      && ({5'b0, tile_mask[read_tile]} <= ring_free);
-  assign data_load = !rq_valid && kind_space && !meta_load && read_active && read_phase
+  assign data_load = !rq_valid && !read_settling && kind_space && !meta_load && read_active && read_phase
                      && ((ring_free >= 8'd16) || ({1'b0, ring_free} >= span_left));
   assign read_load = meta_load || mask_load || data_load;
   assign meta_issue = meta_load;
@@ -307,7 +317,7 @@ module req_gen (
 
   always_ff @(posedge clk) begin
     if (meta_load) begin
-      rq_addr <= {src_base(runs[meta_run]), 12'b0} + {26'b0, group_index(runs[meta_run])};
+      rq_addr <= meta_address;
       rq_len <= 5'd0;
     end else if (mask_load) begin
       rq_addr <= mask_address;
@@ -372,23 +382,25 @@ module req_gen (
     end
   end
 
-  // The data address moves on in the cycle after a request is loaded, out of
+  // The data offset moves on in the cycle after a request is loaded, out of
   // the path that sizes the request. No request can be loaded in that cycle.
   logic data_step;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       data_step <= 1'b0;
+      read_settling <= 1'b0;
     end else begin
       data_step <= data_load;
+      read_settling <= run_taken || meta_load || mask_load || skip_mask || measure || data_step;
     end
   end
 
   always_ff @(posedge clk) begin
     if (measure) begin
-      data_address <= {src_base(plan_word), 12'b0} + {20'b0, tile_offset[first]};
+      data_offset <= {1'b0, tile_offset[first]};
     end else if (data_step) begin
-      data_address <= data_address + 44'(rq_len) + 44'd1;
+      data_offset <= data_offset + 25'(rq_len) + 25'd1;
     end
   end
 
@@ -540,11 +552,11 @@ module req_gen (
   // Both addresses are summed a cycle ahead, out of the path that decides
   // the piece. A piece waits one cycle after its offset has moved.
   logic [43:0] piece_address;
-  logic [43:0] meta_address;
+  logic [43:0] meta_write_address;
 
   always_ff @(posedge clk) begin
     piece_address <= {dst_base(write_word), 12'b0} + {19'b0, write_offset};
-    meta_address <= {dst_base(write_word), 12'b0} + {26'b0, group_index(write_word)};
+    meta_write_address <= {dst_base(write_word), 12'b0} + {26'b0, group_index(write_word)};
   end
 
   always_ff @(posedge clk) begin
@@ -552,7 +564,7 @@ module req_gen (
       wq_addr <= piece_address;
       wq_len <= piece_length;
     end else if (meta_write_load) begin
-      wq_addr <= meta_address;
+      wq_addr <= meta_write_address;
       wq_len <= 5'd0;
     end
   end
