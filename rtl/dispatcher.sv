@@ -1,6 +1,6 @@
 // Descriptor checks, run splitting and descriptor completion
 //
-// The head of the descriptor queue is checked one cycle after it appears,
+// The head of the descriptor queue is checked over two register stages,
 // then dropped if illegal or taken when CTRL.ENABLE, a free tag and its wait
 // bit allow. A taken descriptor is cut into runs, one for each aligned group
 // of four tiles, which go to the slices in strict rotation and, in the same
