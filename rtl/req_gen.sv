@@ -154,8 +154,9 @@ module req_gen (
   endfunction
 
   // Source ring credits
-  // The free count is registered. Requests are at least two cycles apart,
-  // so it always includes the previous request's reservation.
+  // The free count is registered, and a data request reserves its beats in
+  // the cycle after it is loaded. No request is loaded until both have
+  // settled.
   logic [9:0] reserved;
   logic [9:0] ring_used;
   logic [7:0] ring_free;
@@ -276,6 +277,7 @@ module req_gen (
   logic        data_load;
   logic [4:0]  data_length;
   logic [24:0] data_offset;
+  logic        data_step;
   logic [43:0] meta_address;
   logic [43:0] mask_address;
   logic        read_settling;
@@ -344,8 +346,8 @@ module req_gen (
       metas_ahead <= metas_ahead + 2'(meta_load) - 2'(capture);
       if (mask_load) begin
         reserved <= reserved + 10'(tile_mask[read_tile]);
-      end else if (data_load) begin
-        reserved <= reserved + 10'(data_length) + 10'd1;
+      end else if (data_step) begin
+        reserved <= reserved + 10'(rq_len) + 10'd1;
       end
     end
   end
@@ -384,8 +386,6 @@ module req_gen (
 
   // The data offset moves on in the cycle after a request is loaded, out of
   // the path that sizes the request. No request can be loaded in that cycle.
-  logic data_step;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       data_step <= 1'b0;
