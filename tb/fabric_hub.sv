@@ -43,13 +43,26 @@ module fabric_hub (
     bit [43:0] address = request.address + 44'(request.done);
     int word = window_word(address);
     bit [127:0] enables;
+    int owner = 0;
 
     if (!in_window(address)) begin
       bench_error($sformatf("write beat on lane %0d outside the window at 0x%011h", lane, address));
     end else begin
+      // the beat belongs to the oldest descriptor still to write this word or tile slot
+      if (request.beats == 1 && beat.strobes != 16'hFFFF) begin
+        for (int slot = 0; slot < 4; slot++) begin
+          longint key = 4 * longint'(word) + slot;
+          if (beat.strobes[4 * slot] && write_claims.exists(key) && write_claims[key].size() != 0)
+            owner = write_claims[key].pop_front();
+        end
+      end else if (write_claims.exists(4 * longint'(word)) && write_claims[4 * longint'(word)].size() != 0) begin
+        owner = write_claims[4 * longint'(word)].pop_front();
+      end
+      if (request.done == 0)
+        write_queue[lane][0].owner = owner;
       if (!write_lanes[word][lane])
-        bench_error($sformatf("write beat on lane %0d to word 0x%05h, which no run of this lane writes",
-                              lane, word));
+        bench_error($sformatf("write beat on lane %0d to word 0x%05h, which no run of this lane writes (lanes %08b may)",
+                              lane, word, write_lanes[word]));
       else if ((beat.strobes & ~write_bytes[word]) != '0)
         bench_error($sformatf("write beat on lane %0d to word 0x%05h enables bytes %04h, allowed %04h",
                               lane, word, beat.strobes, write_bytes[word]));
@@ -60,14 +73,14 @@ module fabric_hub (
           && word == lane_tile_last[lane][lane_tile_done[lane].size()])
         lane_tile_done[lane].push_back(beat.cycle);
     end
-    if (request.owner > 0)
-      descriptors[request.owner - 1].written_beats++;
+    if (owner > 0)
+      descriptors[owner - 1].written_beats++;
 
     write_queue[lane][0].done++;
     if (write_queue[lane][0].done == request.beats) begin
       response_t response;
       response.due = current_cycle() + 1 + random_below(response_delay_max + 1);
-      response.owner = request.owner;
+      response.owner = write_queue[lane][0].owner;
       response.beats = request.beats;
       if (response_queue[lane].size() != 0 && response.due < response_queue[lane][$].due)
         response.due = response_queue[lane][$].due;
@@ -92,7 +105,7 @@ module fabric_hub (
   endfunction
 
   always @(posedge clk) begin
-    longint now = current_cycle();
+    automatic longint now = current_cycle();
 
     if (!rst_n) begin
       // The hub's side of the port is reset with the core: reads, bursts and responses are dropped.
@@ -103,10 +116,10 @@ module fabric_hub (
       fab_wr_ready <= '0;
       fab_wb_valid <= '0;
     end else begin
-      bit [7:0] rd_valid_next = '0;
-      bit [1023:0] rd_data_next = '0;
-      bit [7:0] wr_ready_next = '0;
-      bit [7:0] wb_next = '0;
+      automatic bit [7:0] rd_valid_next = '0;
+      automatic bit [1023:0] rd_data_next = '0;
+      automatic bit [7:0] wr_ready_next = '0;
+      automatic bit [7:0] wb_next = '0;
 
       // read requests
       if (fab_rq_valid && fab_rq_ready) begin
@@ -119,15 +132,15 @@ module fabric_hub (
         if (first_read_request < 0)
           first_read_request = now;
         for (int b = 0; b < request.beats; b++) begin
-          bit [43:0] address = fab_rq_addr + 44'(b);
-          int word = window_word(address);
+          automatic bit [43:0] address = fab_rq_addr + 44'(b);
+          automatic int word = window_word(address);
           if (!in_window(address)) begin
             bench_error($sformatf("read on lane %0d outside the window at 0x%011h", fab_rq_lane, address));
             break;
           end
           if (!read_lanes[word][fab_rq_lane]) begin
-            bench_error($sformatf("read on lane %0d of word 0x%05h, which no run of this lane reads",
-                                  fab_rq_lane, word));
+            bench_error($sformatf("read on lane %0d of word 0x%05h, which no run of this lane reads (lanes %08b may)",
+                                  fab_rq_lane, word, read_lanes[word]));
             break;
           end
           if (b == 0 && read_owner[word] > 0 && descriptors[read_owner[word] - 1].first_read_cycle < 0)
@@ -154,7 +167,7 @@ module fabric_hub (
         if (!read_ready_free() && fab_rd_ready[lane] !== 1'b1)
           bench_error($sformatf("fab_rd_ready[%0d] low outside reset", lane));
         if (read_queue[lane].size() != 0 && read_queue[lane][0].due <= now + 1) begin
-          bit [43:0] address = read_queue[lane][0].address + 44'(read_queue[lane][0].done);
+          automatic bit [43:0] address = read_queue[lane][0].address + 44'(read_queue[lane][0].done);
           rd_valid_next[lane] = 1'b1;
           rd_data_next[128 * lane +: 128] = mem[window_word(address)];
         end
@@ -166,7 +179,7 @@ module fabric_hub (
         request.address = fab_wq_addr;
         request.beats = int'(fab_wq_len) + 1;
         request.done = 0;
-        request.owner = in_window(fab_wq_addr) ? write_owner[window_word(fab_wq_addr)] : 0;
+        request.owner = 0;
         write_requests++;
         write_queue[fab_wq_lane].push_back(request);
       end

@@ -164,7 +164,11 @@ package relayout_bench_pkg;
 
   // Descriptor that last claimed each word, plus one (0: none)
   int read_owner [WINDOW_WORDS];
-  int write_owner [WINDOW_WORDS];
+
+  // Descriptors that will write each word, in acceptance order (key: 4 x word,
+  // plus the tile slot for metadata words, which two descriptors of a split
+  // surface can share). The hub takes the oldest claimer of each beat.
+  int write_claims [longint][$];
 
   function automatic void clear_window();
     bench_core::clear_window();
@@ -243,7 +247,13 @@ package relayout_bench_pkg;
   function automatic void mark_write(int word, int lane, bit [15:0] bytes, int owner);
     write_lanes[word][lane] = 1'b1;
     write_bytes[word] |= bytes;
-    write_owner[word] = owner;
+    if (bytes == 16'hFFFF) begin
+      write_claims[4 * longint'(word)].push_back(owner);
+    end else begin
+      for (int slot = 0; slot < 4; slot++)
+        if (bytes[4 * slot])
+          write_claims[4 * longint'(word) + slot].push_back(owner);
+    end
   endfunction
 
   // Predicts one descriptor in acceptance order and returns its index.
@@ -643,8 +653,8 @@ package relayout_bench_pkg;
         write_lanes[w] = '0;
         write_bytes[w] = '0;
         read_owner[w] = 0;
-        write_owner[w] = 0;
       end
+      write_claims.delete();
     endfunction
   
     static function automatic int scoreboard_descriptor(bit [127:0] descriptor);
@@ -754,9 +764,10 @@ package relayout_bench_pkg;
     endfunction
   
     static function automatic void release_descriptor_writes(int index);
-      for (int w = 0; w < WINDOW_WORDS; w++) begin
-        if (write_owner[w] == index + 1)
-          don_t_care[w] = 1'b1;
+      foreach (write_claims[key]) begin
+        foreach (write_claims[key][i])
+          if (write_claims[key][i] == index + 1)
+            don_t_care[int'(key / 4)] = 1'b1;
       end
     endfunction
   

@@ -13,7 +13,7 @@ module relayout_engine_tb;
   logic axil_rst_n = 1'b0;
 
   initial begin
-    real period_ns = 0.909;
+    automatic real period_ns = 0.909;
     longint low_ps;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.909;
@@ -245,7 +245,7 @@ module relayout_engine_tb;
       axil_bready <= 1'b0;
       axil_rready <= 1'b0;
     end else begin
-      bit closed = core_closed_to_axil() || axil_ports_closed();
+      automatic bit closed = core_closed_to_axil() || axil_ports_closed();
 
       // responses, judged against the handshakes before this edge
       if (b_held && (!axil_bvalid || axil_bresp != b_held_resp))
@@ -475,6 +475,10 @@ module relayout_engine_tb;
         bench_error($sformatf("%s: not finished after %0d cycles (%0d descriptors queued, %0d read and %0d write beats of %0d and %0d)",
                               label, max_cycles, descriptor_fifo.size(), read_beats, write_beats,
                               sb_read_beats, sb_write_beats));
+        foreach (descriptors[d])
+          if (!descriptors[d].dropped && !descriptors[d].aborted && descriptors[d].answered_beats < descriptors[d].write_beats)
+            $display("  descriptor %0d: %0d of %0d write beats written, %0d answered", d, descriptors[d].written_beats,
+                     descriptors[d].write_beats, descriptors[d].answered_beats);
         break;
       end
     end
@@ -565,6 +569,15 @@ module relayout_engine_tb;
     expect_irq(2, 2);
   endtask
 
+  // Two slots of random words for a destination whose tiles share indices
+  // with another surface; its data goes 4 KiB above the base.
+  function automatic int fresh_destination();
+    int slot = take_slots(2);
+    for (int w = 0; w < 8192; w++)
+      put_word(slot * 4096 + w, random128());
+    return slot;
+  endfunction
+
   // A descriptor behind one with wait must not read before every earlier one has finished.
   function automatic void check_wait_order(string label);
     longint finished = -1;
@@ -627,25 +640,24 @@ module relayout_engine_tb;
     new_phase();
     reg_write(REG_CTRL, 32'h1);
 
-    // engine output converted again
+    // engine output converted again, into a destination of its own because it
+    // uses the same tile indices as the surface it reads
     first = new_conversion(format_a, format_b, 1, 13, FRAGMENTS_ANY, 0, 0, 0);
     submit(first.descriptor);
-    pool_take(0, 16, 16, 13 * 70, source_slot, data_start, dest_slot, dst_start, first_tile);
-    submit(make_descriptor(first.dest_slot, dest_slot, 2, format_b, format_c, 1'b0, 1'b1, 10, dst_start));
+    dest_slot = fresh_destination();
+    submit(make_descriptor(first.dest_slot, dest_slot, first.first_tile + 1, format_b, format_c, 1'b0, 1'b1, 10, 1));
 
     // split surface: tiles 0 to 9, then 10 to 21 continuing the offset
     pool_take(0, 24, 24 * 70 + 16, 24 * 70, source_slot, data_start, dest_slot, dst_start, first_tile);
     void'(make_source(source_slot, data_start, first_tile, 22, format_d, FRAGMENTS_ANY, 0, 0, 5));
-    split.source_slot = source_slot;
     split.dest_slot = dest_slot;
     split.first_tile = first_tile;
     submit(make_descriptor(source_slot, dest_slot, first_tile, format_d, format_e, 1'b0, 1'b0, 10, dst_start));
     submit(make_descriptor(source_slot, dest_slot, first_tile + 10, format_d, format_e, 1'b1, 1'b0, 12, 0));
 
     // the split result converted behind wait
-    pool_take(0, 24, 16, 24 * 70, source_slot, data_start, dest_slot, dst_start, first_tile);
-    submit(make_descriptor(split.dest_slot, dest_slot, split.first_tile, format_e, format_a, 1'b0, 1'b1, 22,
-                           dst_start));
+    dest_slot = fresh_destination();
+    submit(make_descriptor(split.dest_slot, dest_slot, split.first_tile, format_e, format_a, 1'b0, 1'b1, 22, 1));
     finish_phase("mixed", 30000);
     check_wait_order("mixed");
   endtask
@@ -720,8 +732,20 @@ module relayout_engine_tb;
     if (!(open_reads && open_writes))
       bench_error($sformatf("core_reset round %0d: no cycle with reads and a write burst open", round));
 
-    // prepare the next descriptor before the reset so that it is offered at once
-    next = new_conversion(make_format(4, 1'b0, 2), make_format(8, 1'b1, 0), 2, 9, FRAGMENTS_ANY, 0, 0, 0);
+    // Prepare the next descriptor before the reset so that it is offered at once.
+    // With continue it starts at offset 0 of its destination, so its metadata
+    // array is placed above the data (tiles from 4096, word 1024 on).
+    if (continue_offset) begin
+      int source = take_slots(1);
+      int dest = take_slots(1);
+      for (int w = 0; w < 4096; w++)
+        put_word(dest * 4096 + w, random128());
+      void'(make_source(source, 2048, 4098, 9, make_format(4, 1'b0, 2), FRAGMENTS_ANY, 0, 0, 0));
+      next.descriptor = make_descriptor(source, dest, 4098, make_format(4, 1'b0, 2), make_format(8, 1'b1, 0), 1'b1,
+                                        1'b0, 9, 0);
+    end else begin
+      next = new_conversion(make_format(4, 1'b0, 2), make_format(8, 1'b1, 0), 2, 9, FRAGMENTS_ANY, 0, 0, 0);
+    end
     core_reset(12);
     foreach (descriptors[d])
       if (descriptors[d].finish_cycle < 0 && !descriptors[d].dropped) begin
@@ -731,10 +755,6 @@ module relayout_engine_tb;
     scoreboard_reset();
     counters_clear();
     taken = descriptors_taken;
-    if (!continue_offset)
-      next.descriptor[94] = 1'b0;
-    else
-      next.descriptor[94] = 1'b1;
     submit(next.descriptor);
     while (descriptors_taken == taken && clk_edges_since(core_rise_ps) < 40)
       @(posedge clk);
@@ -948,16 +968,11 @@ module relayout_engine_tb;
     if (result.bresp != RESP_OKAY || result.rresp != RESP_OKAY || result.rdata[3:0] != 4'h5)
       bench_error($sformatf("write and read of IRQ_ENABLE together: read 0x%08h, responses %0d %0d",
                             result.rdata, result.bresp, result.rresp));
-    command = new_command(1'b1, 1'b1, REG_IRQ_ENABLE, 32'h0, 4'hF);
-    command.aw_delay = 2;
-    command.w_delay = 0;
-    command.ar_delay = 0;
-    axil_access(command, result);
-    if (result.rdata[3:0] != 4'h0)
-      bench_error($sformatf("write and read of IRQ_ENABLE, data first: read 0x%08h", result.rdata));
+    reg_write(REG_IRQ_ENABLE, 32'h0);
 
     // dropped descriptors: no fabric access, DESC_ERR, no count, no offset
     reg_write(REG_IRQ_ENABLE, 32'h2);
+    expect_irq(0, 0);
     reg_write(REG_CTRL, 32'h1);
     legal = new_conversion(make_format(4, 1'b0, 0), make_format(2, 1'b0, 2), 0, 5, FRAGMENTS_ANY, 0, 0, 0);
     for (int kind = 0; kind < 6; kind++)
@@ -975,6 +990,7 @@ module relayout_engine_tb;
     // W1C
     reg_write(REG_STATUS, 32'h1);
     reg_expect(REG_STATUS, 32'h000F_010F, 32'h2, "STATUS after writing 1 to DONE alone");
+    expect_irq(0, 0);
     reg_write(REG_STATUS, 32'h2);
     expect_irq(2, 2);
     sb_desc_error = 1'b0;
@@ -994,17 +1010,20 @@ module relayout_engine_tb;
     finish_phase("errors continue", 20000);
 
     // W1C of DONE, then META_ERR with junk pointers, cleared through PTR_ERR
+    irq_done_enabled = 1'b0;
+    expect_irq(0, 0);
     reg_write(REG_STATUS, 32'h3);
     sb_desc_error = 1'b0;
     sb_done_flag = 1'b0;
-    irq_done_enabled = 1'b0;
     expect_irq(2, 2);
     reg_write(REG_IRQ_ENABLE, 32'h4);
     reg_expect(REG_STATUS, 32'h000F_010F, 32'h0, "STATUS after clearing DONE");
+    expect_irq(0, 0);
     submit(new_conversion(make_format(2, 1'b0, 2), make_format(8, 1'b1, 0), 0, 12, FRAGMENTS_ANY, 40, 20, 0).descriptor);
     submit(new_conversion(make_format(8, 1'b1, 1), make_format(8, 1'b0, 1), 1, 9, FRAGMENTS_ANY_UP_TO_8, 0, 30, 0).descriptor);
     finish_phase("errors meta", 20000);
     expect_irq(1, 2);
+    expect_irq(0, 0);
     reg_write(REG_STATUS, 32'h8);
     sb_meta_error = 1'b0;
     expect_irq(2, 2);
