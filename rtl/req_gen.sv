@@ -189,6 +189,8 @@ module req_gen (
 
   logic        capture;
   logic        measure;
+  logic        plan_start;
+  logic [8:0]  span_total;
   logic        requests_done;
   logic        records_done;
   logic        finish_plan;
@@ -234,7 +236,7 @@ module req_gen (
     end
   end
 
-  // Span, one cycle after capture
+  // Span, one cycle after capture, and the plan set up in the next cycle
   always_comb begin
     span = '0;
     for (int k = 0; k < 4; k++) begin
@@ -248,8 +250,10 @@ module req_gen (
     if (!rst_n) begin
       planning <= 1'b0;
       measure <= 1'b0;
+      plan_start <= 1'b0;
     end else begin
       measure <= capture;
+      plan_start <= measure;
       if (capture) begin
         planning <= 1'b1;
       end else if (finish_plan) begin
@@ -260,7 +264,10 @@ module req_gen (
 
   always_ff @(posedge clk) begin
     if (measure) begin
-      prepass <= (span > 9'd192);
+      span_total <= span;
+    end
+    if (plan_start) begin
+      prepass <= (span_total > 9'd192);
     end
   end
 
@@ -282,7 +289,7 @@ module req_gen (
   logic [43:0] mask_address;
   logic        read_settling;
 
-  assign read_active = planning && !measure && !requests_done;
+  assign read_active = planning && !measure && !plan_start && !requests_done;
   // A piece takes what the ring has room for, but at least 16 beats or the
   // rest of the span, to keep the request count low.
   logic [8:0] piece_limit;
@@ -363,11 +370,11 @@ module req_gen (
       read_phase <= 1'b0;
       read_tile <= '0;
       span_left <= '0;
-    end else if (measure) begin
+    end else if (plan_start) begin
       requests_done <= 1'b0;
-      read_phase <= !(span > 9'd192);
+      read_phase <= !(span_total > 9'd192);
       read_tile <= first;
-      span_left <= span;
+      span_left <= span_total;
     end else begin
       if (mask_load || skip_mask) begin
         read_tile <= read_tile + 2'd1;
@@ -392,7 +399,7 @@ module req_gen (
       read_settling <= 1'b0;
     end else begin
       data_step <= data_load;
-      read_settling <= run_taken || meta_load || mask_load || skip_mask || measure || data_step;
+      read_settling <= run_taken || meta_load || mask_load || skip_mask || plan_start || data_step;
     end
   end
 
@@ -421,7 +428,7 @@ module req_gen (
   logic        record_push;
   logic [27:0] record_word;
 
-  assign record_push = planning && !measure && !records_done && (record_count < 4'd8);
+  assign record_push = planning && !measure && !plan_start && !records_done && (record_count < 4'd8);
   assign record_word = {record_phase,
                         !(record_phase && prepass),
                         record_tile == last,
@@ -446,9 +453,9 @@ module req_gen (
       record_tail <= '0;
       record_count <= '0;
     end else begin
-      if (measure) begin
+      if (plan_start) begin
         records_done <= 1'b0;
-        record_phase <= !(span > 9'd192);
+        record_phase <= !(span_total > 9'd192);
         record_tile <= first;
       end else if (record_push) begin
         record_tile <= record_tile + 2'd1;
@@ -471,7 +478,7 @@ module req_gen (
   end
 
   always_ff @(posedge clk) begin
-    if (measure) begin
+    if (plan_start) begin
       record_start <= ring_base;
     end else if (record_push) begin
       if (!record_phase) begin
@@ -486,7 +493,7 @@ module req_gen (
   assign record = records[record_head];
 
   // The plan ends once its requests and records are out.
-  assign finish_plan = planning && !measure && requests_done && records_done;
+  assign finish_plan = planning && !measure && !plan_start && requests_done && records_done;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
