@@ -1,4 +1,5 @@
 // Shared state of the relayout engine testbench: memory, scoreboard, checks
+`timescale 1ps/1ps
 package relayout_bench_pkg;
 
   // Fabric window and registers
