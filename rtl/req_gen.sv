@@ -382,9 +382,9 @@ module req_gen (
           read_phase <= 1'b1;
         end
       end
-      if (data_load) begin
-        span_left <= span_left - 9'(data_length) - 9'd1;
-        if (span_left == 9'(data_length) + 9'd1) begin
+      if (data_step) begin
+        span_left <= span_left - 9'(rq_len) - 9'd1;
+        if (span_left == 9'(rq_len) + 9'd1) begin
           requests_done <= 1'b1;
         end
       end
