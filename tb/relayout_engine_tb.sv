@@ -370,6 +370,8 @@ module relayout_engine_tb;
     irq_deadline_ps = $time + axil_cycles * 2 * period_ps;
   endtask
 
+  longint watchdog_cycles = 10000;
+
   // Waiting
   task automatic wait_cycles(int cycles);
     repeat (cycles) @(posedge clk);
@@ -468,6 +470,10 @@ module relayout_engine_tb;
   task automatic finish_phase(string label, int max_cycles, bit check_registers = 1'b1);
     int waited = 0;
     bit [31:0] status;
+
+    // leave room before the watchdog for the report of what is missing
+    if (max_cycles > watchdog_cycles - current_cycle() - 400)
+      max_cycles = int'(watchdog_cycles - current_cycle() - 400);
     while (descriptor_fifo.size() != 0 || !descriptors_answered() || !hub_idle()) begin
       @(posedge clk);
       waited++;
@@ -825,6 +831,10 @@ module relayout_engine_tb;
   endtask
 
   // reset_edges: one AXI access at every clk offset around the fall and the rise of rst_n
+  int edge_before_okay = 0;
+  int edge_before_slverr = 0;
+  int edge_after_okay = 0;
+
   task automatic reset_edge_access(bit around_rise, int offset, bit write);
     axil_command_t command;
     axil_result_t result;
@@ -867,6 +877,10 @@ module relayout_engine_tb;
       bench_error({where, ": access aborted"});
     end else if (accept_ps < core_rise_ps) begin
       // accepted before the reset ended: never seen after it, SLVERR if answered after it
+      if (resp == RESP_SLVERR)
+        edge_before_slverr++;
+      else
+        edge_before_okay++;
       if (answer_ps > core_rise_ps && resp != RESP_SLVERR)
         bench_error($sformatf("%s: access held across the reset answered %0d", where, resp));
       if (write) begin
@@ -875,6 +889,7 @@ module relayout_engine_tb;
           bench_error($sformatf("%s: write accepted before the reset ended is seen after it (0x%0h)", where, data));
       end
     end else begin
+      edge_after_okay++;
       if (resp != RESP_OKAY)
         bench_error($sformatf("%s: access accepted after the reset answered %0d", where, resp));
       if (write) begin
@@ -895,6 +910,8 @@ module relayout_engine_tb;
       for (int offset = -10; offset <= 10; offset++)
         for (int write = 0; write < 2; write++)
           reset_edge_access(side == 1, offset, write == 1);
+    $display("reset_edges: accepted before the reset ended %0d (OKAY %0d, SLVERR %0d), after it %0d",
+             edge_before_okay + edge_before_slverr, edge_before_okay, edge_before_slverr, edge_after_okay);
   endtask
 
   // errors: register map, dropped descriptors, status bits, W1C and irq
@@ -1028,6 +1045,14 @@ module relayout_engine_tb;
     sb_meta_error = 1'b0;
     expect_irq(2, 2);
     reg_expect(REG_STATUS, 32'h000F_010F, 32'h1, "STATUS after writing 1 to PTR_ERR");
+
+    // enabling a bit that is already set
+    reg_write(REG_IRQ_ENABLE, 32'h1);
+    expect_irq(1, 2);
+    wait_cycles(8);
+    expect_irq(0, 0);
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    expect_irq(2, 2);
     wait_cycles(8);
   endtask
 
@@ -1135,7 +1160,6 @@ module relayout_engine_tb;
   // Run
   string test_name = "";
   int unsigned seed = 1;
-  longint watchdog_cycles = 400000;
 
   initial begin
     #1;
@@ -1192,10 +1216,17 @@ module relayout_engine_tb;
   end
 
   // Watchdog
+  // About twice the cycles that each run takes on the RTL.
   initial begin
+    automatic string name = "classes";
     #1;
-    if (!$value$plusargs("watchdog=%d", watchdog_cycles))
-      watchdog_cycles = 400000;
+    void'($value$plusargs("test=%s", name));
+    case (name)
+      "classes": watchdog_cycles = 70000;
+      "random", "workload", "large", "reset_edges": watchdog_cycles = 16000;
+      default: watchdog_cycles = 10000;
+    endcase
+    void'($value$plusargs("watchdog=%d", watchdog_cycles));
     repeat (watchdog_cycles) @(posedge clk);
     bench_error($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
     $display("BENCH FAIL");
