@@ -237,14 +237,22 @@ module req_gen (
   end
 
   // Span, one cycle after capture, and the plan set up in the next cycle
-  always_comb begin
-    span = '0;
-    for (int k = 0; k < 4; k++) begin
-      if (2'(k) >= first && 2'(k) <= last) begin
-        span = span + 9'(tile_size[k]);
+  logic [6:0] run_size [4];
+
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      for (int k = 0; k < 4; k++) begin
+        if (2'(k) >= plan_word[93:92] && 2'(k) <= plan_word[95:94]) begin
+          run_size[k] <= 7'(mask_words(plan_word[68:64], meta_data[32*k + 24 +: 3]))
+                         + {meta_data[32*k + 24 +: 3], 3'b0} + 7'd8;
+        end else begin
+          run_size[k] <= '0;
+        end
       end
     end
   end
+
+  assign span = (9'(run_size[0]) + 9'(run_size[1])) + (9'(run_size[2]) + 9'(run_size[3]));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
