@@ -633,9 +633,17 @@ module req_gen (
     end
   end
 
+  // Both sums are formed before the choice between them, which keeps the
+  // open and crossed flags out of the adder's path.
+  logic [24:0] end_from_base;
+  logic [24:0] end_from_last;
+
+  assign end_from_base = {1'b0, grant_base} + 25'(grant_size);
+  assign end_from_last = linear_end + 25'(grant_size);
+
   always_ff @(posedge clk) begin
     if (grant_pop) begin
-      linear_end <= ((!write_open || crossed) ? {1'b0, grant_base} : linear_end) + 25'(grant_size);
+      linear_end <= (!write_open || crossed) ? end_from_base : end_from_last;
     end
   end
 
