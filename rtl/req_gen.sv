@@ -647,21 +647,37 @@ module req_gen (
     end
   end
 
+  // The offset steps in the cycle after a piece is loaded, out of the path
+  // that sizes the piece. A piece that closes a segment leaves the new
+  // segment's base to be taken then.
+  logic        write_step;
+  logic        redirect;
+  logic [23:0] redirect_base;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      write_step <= 1'b0;
       offset_moved <= 1'b0;
     end else begin
-      offset_moved <= (grant_pop && !write_open) || segment_now || piece_load || meta_write_load;
+      write_step <= piece_load;
+      offset_moved <= (grant_pop && !write_open) || segment_now || write_step || meta_write_load;
     end
   end
 
   always_ff @(posedge clk) begin
-    if ((grant_pop && !write_open) || segment_now) begin
+    if (piece_load) begin
+      redirect <= segment_now || (split && (piece_end == split_point));
+      redirect_base <= segment_now ? grant_base : split_base;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((grant_pop && !write_open) || (segment_now && !piece_load)) begin
       write_offset <= {1'b0, grant_base};
-    end else if (piece_load && split && (piece_end == split_point)) begin
-      write_offset <= {1'b0, split_base};
-    end else if (piece_load) begin
-      write_offset <= write_offset + 25'(piece_length) + 25'd1;
+    end else if (write_step && redirect) begin
+      write_offset <= {1'b0, redirect_base};
+    end else if (write_step) begin
+      write_offset <= write_offset + 25'(wq_len) + 25'd1;
     end
   end
 
