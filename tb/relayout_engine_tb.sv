@@ -214,6 +214,7 @@ module relayout_engine_tb;
   int rready_percent = 100;
 
   bit axil_active = 1'b0;
+  bit axil_trace = 1'b0;
   axil_command_t axil_command;
   axil_result_t axil_result;
   bit aw_done = 1'b0;
@@ -293,6 +294,11 @@ module relayout_engine_tb;
       end
 
       if (axil_active && (!axil_command.write || b_done) && (!axil_command.read || r_done)) begin
+        if (axil_trace)
+          $display("%0t ps: AXI %s%s 0x%03h data 0x%08h strobes %04b, responses %0d %0d, read 0x%08h, irq %0d", $time,
+                   axil_command.write ? "write" : "", axil_command.read ? " read" : "", axil_command.address,
+                   axil_command.data, axil_command.strobes, axil_result.bresp, axil_result.rresp, axil_result.rdata,
+                   irq);
         axil_results.push_back(axil_result);
         axil_active = 1'b0;
       end
@@ -1040,13 +1046,17 @@ module relayout_engine_tb;
     submit(new_conversion(make_format(8, 1'b1, 1), make_format(8, 1'b0, 1), 1, 9, FRAGMENTS_ANY_UP_TO_8, 0, 30, 0).descriptor);
     finish_phase("errors meta", 20000);
     expect_irq(1, 2);
+    // The slices clear META_ERR two clk cycles after the register write and
+    // their status comes back through registers, so irq may fall a few cycles
+    // after the write response.
     expect_irq(0, 0);
     reg_write(REG_STATUS, 32'h8);
     sb_meta_error = 1'b0;
-    expect_irq(2, 2);
+    expect_irq(2, 4);
     reg_expect(REG_STATUS, 32'h000F_010F, 32'h1, "STATUS after writing 1 to PTR_ERR");
 
     // enabling a bit that is already set
+    expect_irq(0, 0);
     reg_write(REG_IRQ_ENABLE, 32'h1);
     expect_irq(1, 2);
     wait_cycles(8);
@@ -1169,6 +1179,7 @@ module relayout_engine_tb;
       seed = 1;
     random_seed(seed);
     pixel_tables();
+    axil_trace = $test$plusargs("trace");
     phase_clear();
     descriptors.delete();
     $display("relayout_engine_tb: test %s, seed %0d, clk %0d ps", test_name, seed, period_ps);
