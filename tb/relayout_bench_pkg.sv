@@ -20,7 +20,6 @@ package relayout_bench_pkg;
 
   typedef class bench_core;
 
-
   // Error reporting
   int error_count = 0;
   localparam int ERROR_LIMIT = 20;
@@ -152,11 +151,12 @@ package relayout_bench_pkg;
   endfunction
 
   // Memories
-  // mem is the hub's memory. expect_mem is the scoreboard's prediction,
-  // don't_care marks words that an aborted descriptor may have left in any state.
+  // mem is the hub's memory and expect_mem the scoreboard's prediction.
+  // unchecked marks words that a descriptor cut short by a reset may have left
+  // in any state.
   bit [127:0] mem [WINDOW_WORDS];
   bit [127:0] expect_mem [WINDOW_WORDS];
-  bit don_t_care [WINDOW_WORDS];
+  bit unchecked [WINDOW_WORDS];
 
   // Lanes allowed to read or write each word, and the bytes a write may enable
   bit [7:0] read_lanes [WINDOW_WORDS];
@@ -568,7 +568,7 @@ package relayout_bench_pkg;
         value |= int'(tile_source[(position + b) / 128][(position + b) % 128]) << b;
       return value;
     endfunction
-  
+
     static function automatic void convert_tile(input bit [4:0] src_format, input int src_fragments,
                                          input bit [4:0] dst_format, output int dst_fragments,
                                          output int dst_words);
@@ -581,7 +581,7 @@ package relayout_bench_pkg;
       bit [7:0] referenced [32];
       int pointer [32][8];
       int source_pixel [32];
-  
+
       dst_fragments = 1;
       for (int pd = 0; pd < tile_pixels; pd++) begin
         int x;
@@ -600,12 +600,12 @@ package relayout_bench_pkg;
         if ($countones(referenced[pd]) > dst_fragments)
           dst_fragments = $countones(referenced[pd]);
       end
-  
+
       dst_width = pointer_width(dst_format, dst_fragments);
       dst_mask = mask_words(dst_format, dst_fragments);
       for (int w = 0; w < tile_pixels * 2 + 6; w++)
         tile_result[w] = '0;
-  
+
       // new pointers
       for (int pd = 0; pd < tile_pixels; pd++) begin
         for (int j = 0; j < dst_samples; j++) begin
@@ -617,7 +617,7 @@ package relayout_bench_pkg;
           end
         end
       end
-  
+
       // kept planes
       for (int pd = 0; pd < tile_pixels; pd++) begin
         int k = 0;
@@ -630,10 +630,10 @@ package relayout_bench_pkg;
           end
         end
       end
-  
+
       dst_words = dst_mask + 8 * dst_fragments;
     endfunction
-  
+
     static function automatic void pixel_tables();
       for (int tiling = 0; tiling < 3; tiling++) begin
         for (int index = 0; index < tile_pixels; index++) begin
@@ -644,12 +644,12 @@ package relayout_bench_pkg;
         end
       end
     endfunction
-  
+
     static function automatic void clear_window();
       for (int w = 0; w < WINDOW_WORDS; w++) begin
         mem[w] = '0;
         expect_mem[w] = '0;
-        don_t_care[w] = 1'b0;
+        unchecked[w] = 1'b0;
         read_lanes[w] = '0;
         write_lanes[w] = '0;
         write_bytes[w] = '0;
@@ -657,7 +657,7 @@ package relayout_bench_pkg;
       end
       write_claims.delete();
     endfunction
-  
+
     static function automatic int scoreboard_descriptor(bit [127:0] descriptor);
       descriptor_record_t record;
       bit [43:0] src_base = {descriptor[31:0], 12'h000};
@@ -669,7 +669,7 @@ package relayout_bench_pkg;
       int tile_count = int'(descriptor[111:96]);
       int owner = descriptors.size() + 1;
       int last_tile = first_tile + tile_count - 1;
-  
+
       record.data = descriptor;
       record.dropped = 1'b0;
       record.meta_error = 1'b0;
@@ -682,7 +682,7 @@ package relayout_bench_pkg;
       record.written_beats = 0;
       record.answered_beats = 0;
       record.aborted = 1'b0;
-  
+
       if (!descriptor_legal(descriptor)) begin
         record.dropped = 1'b1;
         record.end_offset = sb_offset;
@@ -690,10 +690,10 @@ package relayout_bench_pkg;
         descriptors.push_back(record);
         return owner - 1;
       end
-  
+
       if (!continue_offset)
         sb_offset = (int'(descriptor[127:112]) * 256) % (1 << 24);
-  
+
       for (int group = first_tile / 4; group <= last_tile / 4; group++) begin
         int lane = sb_run_count % 8;
         int run_first = group * 4 < first_tile ? first_tile : group * 4;
@@ -708,11 +708,11 @@ package relayout_bench_pkg;
         int meta_word = window_word(src_base + 44'(group));
         int dst_meta_word = window_word(dst_base + 44'(group));
         bit [127:0] dst_meta = expect_mem[dst_meta_word];
-  
+
         sb_run_count++;
         record.runs++;
         mark_read(meta_word, lane, owner);
-  
+
         // source metadata and fetch span
         for (int t = run_first; t <= run_last; t++) begin
           meta[t % 4] = expect_mem[meta_word][32 * (t % 4) +: 32];
@@ -729,7 +729,7 @@ package relayout_bench_pkg;
         for (int w = 0; w < span; w++)
           mark_read(window_word(src_base + 44'(src_offset[run_first % 4] + w)), lane, owner);
         record.read_beats += 1 + span + (span > 192 ? run_mask_words : 0);
-  
+
         // conversion and destination
         for (int t = run_first; t <= run_last; t++) begin
           int dst_fragments;
@@ -753,7 +753,7 @@ package relayout_bench_pkg;
         mark_write(dst_meta_word, lane, meta_bytes, owner);
         record.write_beats += 1;
       end
-  
+
       record.end_offset = sb_offset;
       sb_done_count++;
       sb_done_flag = 1'b1;
@@ -763,19 +763,19 @@ package relayout_bench_pkg;
       descriptors.push_back(record);
       return owner - 1;
     endfunction
-  
+
     static function automatic void release_descriptor_writes(int index);
       foreach (write_claims[key]) begin
         foreach (write_claims[key][i])
           if (write_claims[key][i] == index + 1)
-            don_t_care[int'(key / 4)] = 1'b1;
+            unchecked[int'(key / 4)] = 1'b1;
       end
     endfunction
-  
+
     static function automatic int compare_window(string label);
       int differences = 0;
       for (int w = 0; w < WINDOW_WORDS; w++) begin
-        if (!don_t_care[w] && mem[w] != expect_mem[w]) begin
+        if (!unchecked[w] && mem[w] != expect_mem[w]) begin
           differences++;
           if (differences <= 4)
             bench_error($sformatf("%s: word 0x%05h is %032h, expected %032h", label, w, mem[w], expect_mem[w]));
@@ -785,7 +785,7 @@ package relayout_bench_pkg;
         bench_error($sformatf("%s: %0d words differ in all", label, differences));
       return differences;
     endfunction
-  
+
     static function automatic bit load_image(string path);
       if (!file_exists(path)) begin
         bench_error($sformatf("cannot open %s", path));
@@ -796,7 +796,7 @@ package relayout_bench_pkg;
       $readmemh(path, case_image);
       return 1'b1;
     endfunction
-  
+
     static function automatic int load_case(string name);
       string base = {"tests/cases/", name};
       if (!file_exists({base, ".desc"}) || !file_exists({base, ".chk"})) begin
@@ -821,7 +821,7 @@ package relayout_bench_pkg;
       end
       return int'(case_check[0]);
     endfunction
-  
+
     static function automatic void cross_check_case(string name);
       int differences = 0;
       if (!load_image({"tests/cases/", name, ".exp"}))
@@ -850,7 +850,7 @@ package relayout_bench_pkg;
       if (case_check[6] != 32'(sb_write_beats))
         bench_error($sformatf("case %s: %0d write beats in the case, %0d predicted", name, case_check[6], sb_write_beats));
     endfunction
-  
+
     static function automatic void hub_check_idle(string label);
       for (int lane = 0; lane < 8; lane++) begin
         if (write_queue[lane].size() != 0)
@@ -864,7 +864,7 @@ package relayout_bench_pkg;
           bench_error($sformatf("%s: lane %0d still has reads or responses pending", label, lane));
       end
     endfunction
-  
+
     static function automatic void write_source_tile(int word, bit [4:0] format, int fragments, int out_of_range_percent);
       int samples = format_samples(format);
       int width = pointer_width(format, fragments);
@@ -893,7 +893,7 @@ package relayout_bench_pkg;
       for (int w = 0; w < masks + 8 * fragments; w++)
         put_word(word + w, tile[w]);
     endfunction
-  
+
     static function automatic int make_source(int slot, int data_start, int first_tile, int count, bit [4:0] format,
                                        fragment_pick_t pick, int fragments, int bad_meta_percent,
                                        int out_of_range_percent);
@@ -901,7 +901,7 @@ package relayout_bench_pkg;
       int base = slot * 4096;
       int offset = data_start;
       int samples = format_samples(format);
-  
+
       for (int group = first_tile / 4; group <= last_tile / 4; group++)
         put_word(base + group, random128());
       for (int t = first_tile; t <= last_tile; t++) begin
@@ -929,7 +929,7 @@ package relayout_bench_pkg;
       end
       return offset - data_start;
     endfunction
-  
+
     static function automatic void pool_take(int first_in_group, int count, int source_words, int dest_words,
                                       output int source_slot, output int data_start, output int dest_slot,
                                       output int dst_start, output int first_tile);
@@ -962,7 +962,7 @@ package relayout_bench_pkg;
       pool_source_word += source_words;
       pool_dest_unit += dest_units;
     endfunction
-  
+
     static function automatic conversion_t new_conversion(bit [4:0] src_format, bit [4:0] dst_format, int first_in_group,
                                                    int count, fragment_pick_t pick, int fragments,
                                                    int bad_meta_percent, int out_of_range_percent);
@@ -976,7 +976,7 @@ package relayout_bench_pkg;
                                               src_format, dst_format, 1'b0, 1'b0, count, conversion.dst_start);
       return conversion;
     endfunction
-  
+
   endclass
 
 endpackage

@@ -1166,7 +1166,6 @@ module relayout_engine_tb;
     check_wait_order("random");
   endtask
 
-
   // Run
   string test_name = "";
   int unsigned seed = 1;
