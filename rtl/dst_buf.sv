@@ -1,16 +1,13 @@
 // Destination ring: two SRAMs side by side, write port shared by xbar and fmask_enc
 //
-// The mask encoder has the write port first, except while the crossbar asks
-// for it: the crossbar's reader then relies on the writer finishing its
-// block in time. Read data for lane_tx comes back in the third cycle after
-// the request.
+// The mask encoder has the write port first. Read data for lane_tx comes back
+// in the third cycle after the request.
 
 module dst_buf (
   input  logic         clk,
   input  logic         rst_n,
 
   input  logic         cross_request,
-  input  logic         cross_priority,
   input  logic [6:0]   cross_address,
   input  logic [127:0] cross_data,
   output logic         cross_grant,
@@ -31,7 +28,7 @@ module dst_buf (
   logic [6:0]   write_address;
   logic [127:0] write_data;
 
-  assign cross_grant = cross_request && (cross_priority || !mask_request);
+  assign cross_grant = cross_request && !mask_request;
   assign mask_grant = mask_request && !cross_grant;
 
   always_ff @(posedge clk) begin

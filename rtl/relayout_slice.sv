@@ -293,7 +293,6 @@ module relayout_slice #(
   logic [127:0] mask_write_data;
   logic         mask_write_grant;
   logic         cross_write_request;
-  logic         cross_write_priority;
   logic         cross_write_grant;
   logic [6:0]   cross_write_address;
   logic [127:0] cross_write_data;
@@ -342,7 +341,6 @@ module relayout_slice #(
     .read_data     (src_data),
     .dst_released  (dst_released),
     .write_request  (cross_write_request),
-    .write_priority (cross_write_priority),
     .write_address  (cross_write_address),
     .write_data     (cross_write_data),
     .write_grant    (cross_write_grant),
@@ -364,7 +362,6 @@ module relayout_slice #(
     .clk           (clk),
     .rst_n         (reset_n),
     .cross_request  (cross_write_request),
-    .cross_priority (cross_write_priority),
     .cross_address  (cross_write_address),
     .cross_data     (cross_write_data),
     .cross_grant    (cross_write_grant),

@@ -1,12 +1,11 @@
 // Fragment crossbar
 //
 // A tile is converted one 4x2-pixel block at a time. The reader fetches the
-// block's two words of every source plane into the load bank, the bank is
-// copied whole into the work bank, and the writer emits two words of every
-// destination plane from it while the reader fetches the next block. Each
+// block's two words of every source plane into a 16-word staging, and the
+// writer emits two words of every destination plane from it. Each
 // destination word is selected in two stages: X1 finds, for each of its four
 // pixels, the source fragment with new index k, and X2 muxes the 32-bit
-// colors out of the work bank.
+// colors out of the staging.
 
 module xbar (
   input  logic           clk,
@@ -40,7 +39,6 @@ module xbar (
   // destination ring
   input  logic [7:0]     dst_released,
   output logic           write_request,
-  output logic           write_priority,
   output logic [6:0]     write_address,
   output logic [127:0]   write_data,
   input  logic           write_grant,
@@ -135,30 +133,26 @@ module xbar (
   end
 
   // Reader
-  // Reads go in order of block, source plane and half. A new block may be
-  // claimed while the load bank still holds the previous one only if that
-  // one is sure to be copied out before the new block's first word lands.
+  // Reads go in order of block, source plane and half. Source plane p of a
+  // block lands in physical plane base + p of the staging. Blocks of at most
+  // four planes take the two halves in turn (base 0 or 4), so one block is
+  // read while the one before it is written. Wider blocks take base 0 and
+  // reuse each plane as soon as the writer has finished with it.
   logic [1:0] read_block;
   logic [2:0] read_plane;
   logic       read_half;
-  logic [1:0] claims;
-  logic       claim_bank [2];
-  logic       claim_head;
-  logic       new_block;
-  logic       block_allowed;
-  logic [4:0] writes_left;
-  logic       work_full;
+  logic [2:0] read_physical;
+  logic       read_wide;
+  logic [7:0] busy;
   logic [9:0] read_pointer;
   logic [9:0] read_lead;
   logic       arrived;
   logic       issue;
 
-  assign new_block = (read_plane == 3'd0) && !read_half;
-  assign block_allowed = !new_block || (claims == 2'd0)
-                         || ((claims == 2'd1) && (!work_full || writes_left <= 5'd4));
+  assign read_wide = src_planes[read_bank][2];
   assign read_lead = src_written - read_pointer;
   assign arrived = (read_lead != 10'd0) && !read_lead[9];
-  assign read_request = reading && block_allowed && arrived;
+  assign read_request = reading && arrived && (read_half || !busy[read_physical]);
   assign read_address = read_pointer[6:0];
   assign issue = read_request && read_grant;
 
@@ -167,6 +161,7 @@ module xbar (
   logic [1:0] successor_block;
   logic [2:0] successor_plane;
   logic       successor_half;
+  logic [2:0] successor_physical;
   logic       tile_end;
   logic [9:0] successor_pointer;
 
@@ -174,14 +169,17 @@ module xbar (
     successor_block = read_block;
     successor_plane = read_plane;
     successor_half = !read_half;
+    successor_physical = read_physical;
     tile_end = 1'b0;
     if (read_half) begin
       if (read_plane == src_planes[read_bank]) begin
         successor_plane = '0;
         successor_block = read_block + 2'd1;
+        successor_physical = read_wide ? 3'd0 : {!read_physical[2], 2'b00};
         tile_end = (read_block == 2'd3);
       end else begin
         successor_plane = read_plane + 3'd1;
+        successor_physical = read_physical + 3'd1;
       end
     end
   end
@@ -204,17 +202,24 @@ module xbar (
       read_block <= '0;
       read_plane <= '0;
       read_half <= 1'b0;
+      read_physical <= '0;
       dst_reserved <= '0;
       src_released <= '0;
     end else begin
       if (start) begin
         reading <= 1'b1;
         dst_reserved <= dst_reserved + {1'b0, start_size};
+        if (start_record[12]) begin
+          read_physical <= '0;
+        end else begin
+          read_physical <= {read_physical[2], 2'b00};
+        end
       end
       if (issue) begin
         read_block <= successor_block;
         read_plane <= successor_plane;
         read_half <= successor_half;
+        read_physical <= successor_physical;
         if (plane_done) begin
           src_released <= plane_end;
         end
@@ -235,164 +240,134 @@ module xbar (
     end
   end
 
-  // Claimed blocks, oldest first
-  logic claim_push;
-  logic copy;
-
-  assign claim_push = issue && new_block;
+  // Staging slot of each read, delayed to its return three cycles later
+  logic [3:0] slot_issued [3];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      claims <= '0;
-      claim_head <= 1'b0;
-    end else begin
-      claims <= claims + 2'(claim_push) - 2'(copy);
-      if (copy) begin
-        claim_head <= !claim_head;
-      end
-    end
+    slot_issued[0] <= {read_physical, read_half};
+    slot_issued[1] <= slot_issued[0];
+    slot_issued[2] <= slot_issued[1];
   end
 
-  always_ff @(posedge clk) begin
-    if (claim_push) begin
-      claim_bank[claim_head ^ (claims != 2'd0)] <= read_bank;
-    end
-  end
+  // Staging
+  logic [3:0]    land_slot;
+  logic [2047:0] staging;
 
-  // Load bank
-  logic [4:0]   load_count;
-  logic [4:0]   load_needed;
-  logic         load_full;
-  logic [3:0]   load_slot;
-  logic [2047:0] load;
+  assign land_slot = slot_issued[2];
 
-  assign load_needed = {1'b0, src_planes[claim_bank[claim_head]], 1'b0} + 5'd2;
-  assign load_full = (claims != 2'd0) && (load_count == load_needed);
-  assign load_slot = copy ? 4'd0 : load_count[3:0];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      load_count <= '0;
-    end else if (copy) begin
-      load_count <= 5'(read_return);
-    end else if (read_return) begin
-      load_count <= load_count + 5'd1;
-    end
-  end
-
-  for (genvar slot = 0; slot < 16; slot++) begin : g_load
-    logic load_clk;
+  for (genvar slot = 0; slot < 16; slot++) begin : g_slot
+    logic slot_clk;
 
     clock_gate u_clock_gate (
       .clk         (clk),
-      .enable      (read_return && (load_slot == 4'(slot))),
+      .enable      (read_return && (land_slot == 4'(slot))),
       .test_enable (scan_en),
-      .gated_clk   (load_clk)
+      .gated_clk   (slot_clk)
     );
 
     logic [127:0] word;
 
-    always_ff @(posedge load_clk) begin
+    always_ff @(posedge slot_clk) begin
       word <= read_data;
     end
 
-    assign load[slot*128 +: 128] = word;
+    assign staging[slot*128 +: 128] = word;
   end
 
-  // A word must never land on a full load bank that is not being copied out.
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(read_return && load_full && !copy));
-    end
-  end
+  // Planes claimed by the reader and planes landed, both dropped as the
+  // writer finishes with them
+  logic [7:0] filled;
+  logic [7:0] filled_next;
+  logic [7:0] freed;
 
-  // Work bank
-  logic          work_bank;
-  logic          work_parity;
-  logic          last_write;
-  logic [2047:0] work;
-
-  assign copy = load_full && (!work_full || last_write);
-
-  for (genvar plane = 0; plane < 8; plane++) begin : g_work
-    logic work_clk;
-
-    clock_gate u_clock_gate (
-      .clk         (clk),
-      .enable      (copy),
-      .test_enable (scan_en),
-      .gated_clk   (work_clk)
-    );
-
-    logic [255:0] words;
-
-    always_ff @(posedge work_clk) begin
-      words <= load[plane*256 +: 256];
-    end
-
-    assign work[plane*256 +: 256] = words;
-  end
+  assign filled_next = (filled | ((read_return && land_slot[0]) ? (8'd1 << land_slot[3:1]) : 8'd0)) & ~freed;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      work_full <= 1'b0;
-      work_parity <= 1'b0;
+      busy <= '0;
+      filled <= '0;
     end else begin
-      if (copy) begin
-        work_full <= 1'b1;
-        work_parity <= !work_parity;
-      end else if (last_write) begin
-        work_full <= 1'b0;
-      end
+      busy <= (busy | ((issue && !read_half) ? (8'd1 << read_physical) : 8'd0)) & ~freed;
+      filled <= filled_next;
     end
   end
 
+  // A word must never land on a plane whose block is still unwritten.
   always_ff @(posedge clk) begin
-    if (copy) begin
-      work_bank <= claim_bank[claim_head];
+    if (rst_n) begin
+      assert (!(read_return && filled[land_slot[3:1]]));
     end
   end
 
   // Writer stage X1
+  // Destination plane k takes source fragments k and above only, so source
+  // plane k is free once destination plane k is written, and the last
+  // destination plane frees the rest of the block.
   logic       next_bank;
   logic [1:0] next_block;
   logic [2:0] next_plane;
   logic       next_half;
-  logic       next_parity;
   logic       next_ready;
+  logic       next_wide;
+  logic       next_base;
+  logic       write_base;
   logic [2:0] next_word;
   logic [7:0] next_sets [4];
   logic [31:0] next_select;
+  logic [7:0] next_planes;
+  logic [7:0] next_free;
+  logic       next_last;
 
   logic        stage_valid;
-  logic        stage_parity;
   logic        stage_bank;
   logic [6:0]  stage_address;
   logic [31:0] stage_select;
   logic [1:0]  stage_choice;
-  logic        stage_block_end;
+  logic [7:0]  stage_planes;
+  logic [7:0]  stage_free;
   logic        stage_tile_end;
+  logic        landed;
   logic        advance;
   logic        granted;
 
   assign next_ready = started[next_bank] && !written[next_bank];
   assign next_word = block_word(dst_tiling[next_bank], next_block, next_half);
+  assign next_wide = src_planes[next_bank][2];
+  assign next_base = !next_wide && write_base;
+  assign next_last = (next_plane == dst_planes[next_bank]);
 
   always_comb begin
     for (int slot = 0; slot < 4; slot++) begin
       logic [2:0] below;
+      logic [7:0] select;
       next_sets[slot] = referenced[next_bank*256 + (next_word*4 + slot)*8 +: 8];
       below = '0;
       for (int fragment = 0; fragment < 8; fragment++) begin
-        next_select[slot*8 + fragment] = next_sets[slot][fragment] && (below == next_plane);
+        select[fragment] = next_sets[slot][fragment] && (below == next_plane);
         below = below + 3'(next_sets[slot][fragment]);
       end
+      next_select[slot*8 +: 8] = next_base ? {select[3:0], select[7:4]} : select;
+    end
+  end
+
+  always_comb begin
+    logic [7:0] planes;
+    logic [7:0] upper;
+    planes = (8'd2 << src_planes[next_bank]) - 8'd1;
+    upper = planes & ~((8'd1 << next_plane) - 8'd1);
+    next_planes = next_base ? {planes[3:0], 4'b0} : planes;
+    if (!next_half) begin
+      next_free = '0;
+    end else if (next_last) begin
+      next_free = next_base ? {upper[3:0], 4'b0} : upper;
+    end else begin
+      next_free = 8'd1 << {next_base, 2'b00} << next_plane;
     end
   end
 
   assign granted = write_request && write_grant;
   assign advance = next_ready && (!stage_valid || granted);
-  assign last_write = granted && stage_block_end;
+  assign freed = granted ? stage_free : 8'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -401,16 +376,16 @@ module xbar (
       next_block <= '0;
       next_plane <= '0;
       next_half <= 1'b0;
-      next_parity <= 1'b1;
+      write_base <= 1'b0;
     end else begin
       if (advance) begin
         stage_valid <= 1'b1;
         next_half <= !next_half;
         if (next_half) begin
-          if (next_plane == dst_planes[next_bank]) begin
+          if (next_last) begin
             next_plane <= '0;
             next_block <= next_block + 2'd1;
-            next_parity <= !next_parity;
+            write_base <= !next_wide && !write_base;
             if (next_block == 2'd3) begin
               next_bank <= !next_bank;
             end
@@ -426,51 +401,50 @@ module xbar (
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      stage_parity <= next_parity;
       stage_bank <= next_bank;
       stage_address <= dst_start[next_bank] + 7'(dst_mask[next_bank]) + {next_plane, 3'b0} + 7'(next_word);
       stage_select <= next_select;
       stage_choice <= {swapped[next_bank], next_half};
-      stage_block_end <= next_half && (next_plane == dst_planes[next_bank]);
-      stage_tile_end <= next_half && (next_plane == dst_planes[next_bank]) && (next_block == 2'd3);
+      stage_planes <= next_planes;
+      stage_free <= next_free;
+      stage_tile_end <= next_half && next_last && (next_block == 2'd3);
     end
   end
 
-  // Writes left in the work bank's block, for the reader's claim rule
-  logic [4:0] write_index;
+  // A block may be written once all its planes have landed. The flag is
+  // registered, out of the write request path, and holds to the end of the
+  // block because its planes are freed and refilled while it is written.
+  logic       next_first;
+
+  assign next_first = (next_plane == 3'd0) && !next_half;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_index <= '0;
-    end else if (last_write) begin
-      write_index <= '0;
-    end else if (granted) begin
-      write_index <= write_index + 5'd1;
+      landed <= 1'b0;
+    end else if (advance && next_first) begin
+      landed <= ((filled_next & next_planes) == next_planes);
+    end else if (!landed) begin
+      landed <= ((filled_next & stage_planes) == stage_planes);
     end
   end
 
-  assign writes_left = {1'b0, dst_planes[work_bank], 1'b0} + 5'd2 - write_index;
-
   // Writer stage X2
-  // With a second block claimed, the writer must not be held up by the mask
-  // encoder, or the second block would land before the first is copied.
-  assign write_request = stage_valid && work_full && (work_parity == stage_parity);
-  assign write_priority = (claims == 2'd2) || (reading && new_block && (claims == 2'd1));
+  assign write_request = stage_valid && landed;
   assign write_address = stage_address;
 
   always_comb begin
     for (int slot = 0; slot < 4; slot++) begin
       logic [31:0] color;
       color = '0;
-      for (int fragment = 0; fragment < 8; fragment++) begin
+      for (int plane = 0; plane < 8; plane++) begin
         logic [31:0] candidate;
         unique case (stage_choice)
-          2'd0: candidate = work[fragment*256 + slot*32 +: 32];
-          2'd1: candidate = work[fragment*256 + 128 + slot*32 +: 32];
-          2'd2: candidate = work[fragment*256 + (slot / 2)*128 + (slot % 2)*32 +: 32];
-          default: candidate = work[fragment*256 + (slot / 2)*128 + (2 + slot % 2)*32 +: 32];
+          2'd0: candidate = staging[plane*256 + slot*32 +: 32];
+          2'd1: candidate = staging[plane*256 + 128 + slot*32 +: 32];
+          2'd2: candidate = staging[plane*256 + (slot / 2)*128 + (slot % 2)*32 +: 32];
+          default: candidate = staging[plane*256 + (slot / 2)*128 + (2 + slot % 2)*32 +: 32];
         endcase
-        if (stage_select[slot*8 + fragment]) begin
+        if (stage_select[slot*8 + plane]) begin
           color = color | candidate;
         end
       end
