@@ -133,7 +133,8 @@ $(ENGINE_RESULTS)/3_3_place_gp.odb: $(ENGINE_RESULTS)/2_floorplan.odb flow/engin
 		flow/scripts/connect_supplies.tcl
 	$(call orfs,engine,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 
-$(ENGINE_RESULTS)/3_place.odb: $(ENGINE_RESULTS)/3_3_place_gp.odb flow/scripts/place_repair.tcl
+$(ENGINE_RESULTS)/3_place.odb: $(ENGINE_RESULTS)/3_3_place_gp.odb flow/scripts/place_repair.tcl \
+		flow/engine/open_channels.tcl
 	$(call orfs,engine,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 
 .PHONY: engine-synth engine-floorplan engine-gpl engine-place

@@ -40,12 +40,13 @@ foreach slice $slices {
 }
 
 # Channels
-# Soft blockages keep the global placer's logic out of the channels, while
-# repair and the clock tree can still put buffers there.
+# Full blockages keep global placement out of the channels, so the top's
+# units settle in the band and the column by their own connections. The
+# blockages are removed right after global placement (engine/open_channels.tcl),
+# which leaves the channels to the buffers of repair and the clock tree.
 proc channel {x1 y1 x2 y2} {
   set block [ord::get_db_block]
-  set blockage [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
-  $blockage setSoft
+  odb::dbBlockage_create $block $x1 $y1 $x2 $y2
   set dbu [$block getDbUnitsPerMicron]
   puts [format "Engine channel (%.3f %.3f) (%.3f %.3f)" \
     [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] [expr {double($x2) / $dbu}] [expr {double($y2) / $dbu}]]
@@ -61,43 +62,6 @@ for {set row 0} {$row < 2} {incr row} {
 set south [[lindex $slices 0 1] getBBox]
 set north [[lindex $slices 4 1] getBBox]
 channel [$south xMin] [$south yMax] [$core xMax] [$north yMin]
-
-# Band and column
-# The top's units are held to their plan areas by inclusive fences. The
-# allocator and the dispatcher talk to all eight slices, and the placer
-# otherwise pulls them into the middle channel. Inclusive fences let repair
-# buffers stay beside their nets. The few cells of the top module itself
-# other than buffers (reset register, tie) join the column with the reset
-# chains.
-proc fence {name x1 y1 x2 y2 pattern} {
-  set block [ord::get_db_block]
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region $x1 $y1 $x2 $y2
-  set group [odb::dbGroup_create $region $name]
-  set members 0
-  foreach inst [$block getInsts] {
-    set master_name [[$inst getMaster] getName]
-    if {[[$inst getMaster] isBlock] || ![regexp $pattern [$inst getName]]} {
-      continue
-    }
-    if {![string match */* [$inst getName]] && [regexp {^(BUF|INV)} $master_name]} {
-      continue
-    }
-    $group addInst $inst
-    incr members
-  }
-  if {$members == 0} {
-    error "macros: no cell for the fence $name"
-  }
-  set dbu [$block getDbUnitsPerMicron]
-  puts [format "Engine fence %s (%.3f %.3f) (%.3f %.3f): %d cells" $name \
-    [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] [expr {double($x2) / $dbu}] [expr {double($y2) / $dbu}] $members]
-}
-
-fence band [$core xMin] [$core yMin] [$core xMax] [$south yMin] {^u_fab_(dist|coll)/}
-fence column [$core xMin] [$south yMin] [$south xMin] [$core yMax] \
-  {^(u_axil_front|u_regs|u_desc_queue|u_dispatcher|u_allocator|u_reset_chain_\w+)/|^[^/]+$}
 
 foreach slice $slices {
   set inst [lindex $slice 1]

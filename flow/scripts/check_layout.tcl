@@ -150,8 +150,14 @@ if {$level eq "slice"} {
       }
     }
   }
-  report_check channel_cells [expr {[llength $logic_in_channels] == 0}] \
-    "[llength $logic_in_channels] cells other than buffers in channels [lrange $logic_in_channels 0 4]"
+  # Global placement may still spread logic over the channels' blockages,
+  # which detailed placement clears.
+  set detail "[llength $logic_in_channels] cells other than buffers in channels [lrange $logic_in_channels 0 4]"
+  if {$stage in {2_floorplan 3_3_place_gp}} {
+    puts "INFO channel_cells: $detail"
+  } else {
+    report_check channel_cells [expr {[llength $logic_in_channels] == 0}] $detail
+  }
 }
 
 # Pin sides

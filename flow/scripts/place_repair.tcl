@@ -4,8 +4,14 @@
 # every flop and clock gate missed the port budget by up to 120 ps while
 # every functional path met. repair_timing rebuilds the failing branches
 # here, and the cells are legalised again.
+# A level may cap the repair's iterations (PLACE_REPAIR_ITERATIONS) where
+# its worst paths are set by the RTL and repair would only loop on them.
 estimate_parasitics -placement
-repair_timing_helper -setup
+if {[info exists ::env(PLACE_REPAIR_ITERATIONS)]} {
+  repair_timing_helper -setup -max_iterations $::env(PLACE_REPAIR_ITERATIONS)
+} else {
+  repair_timing_helper -setup
+}
 detailed_placement
 optimize_mirroring
 estimate_parasitics -placement
