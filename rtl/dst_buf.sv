@@ -1,7 +1,8 @@
 // Destination ring: two SRAMs side by side, write port shared by xbar and fmask_enc
 //
-// The mask encoder has the write port first. Read data for lane_tx comes back
-// in the third cycle after the request.
+// The mask encoder has the write port first. A word read for lane_tx leaves
+// the SRAM in the second cycle after the request and is registered as the
+// slice's write data, unless the metadata beat takes the register instead.
 
 module dst_buf (
   input  logic         clk,
@@ -19,8 +20,11 @@ module dst_buf (
 
   input  logic         read_request,
   input  logic [6:0]   read_address,
-  output logic         read_return,
-  output logic [127:0] read_data
+  output logic         read_arrived,
+
+  input  logic         meta_select,
+  input  logic [127:0] meta_data,
+  output logic [127:0] lane_data
 );
 
   // Write arbitration and input registers
@@ -47,17 +51,14 @@ module dst_buf (
   // Read input registers
   logic       read_enable;
   logic [6:0] read_address_q;
-  logic       read_array;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_enable <= 1'b0;
-      read_array <= 1'b0;
-      read_return <= 1'b0;
+      read_arrived <= 1'b0;
     end else begin
       read_enable <= read_request;
-      read_array <= read_enable;
-      read_return <= read_array;
+      read_arrived <= read_enable;
     end
   end
 
@@ -81,7 +82,7 @@ module dst_buf (
   end
 
   always_ff @(posedge clk) begin
-    read_data <= array_data;
+    lane_data <= meta_select ? meta_data : array_data;
   end
 
 endmodule

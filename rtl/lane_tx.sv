@@ -1,9 +1,12 @@
 // Lane write data
 //
 // A tile is sent once the crossbar has finished it and req_gen holds its
-// base. We read its words from the destination ring into a four-beat buffer
-// and send one beat for each credit from fab_coll. The run's metadata beat
-// follows its last tile through the same buffer.
+// base. We read the destination ring ahead of the credits from fab_coll, and
+// each word that comes out of the SRAM is sent straight from dst_buf's output
+// register if a credit is in hand. Otherwise the word and the reads behind it
+// are dropped and reading starts again from the first unsent word, which
+// costs nothing because lane_tx is the ring's only reader. The run's metadata
+// beat goes out through the same register after its last tile.
 
 module lane_tx (
   input  logic         clk,
@@ -19,29 +22,33 @@ module lane_tx (
   output logic         send_pop,
 
   // metadata beat
-  input  logic [127:0] meta_data,
   input  logic [15:0]  meta_strobe,
   output logic         meta_taken,
 
   // destination ring
   output logic         read_request,
   output logic [6:0]   read_address,
-  input  logic         read_return,
-  input  logic [127:0] read_data,
+  input  logic         read_arrived,
   output logic [7:0]   dst_released,
 
   // lane
   output logic         wr_valid,
-  output logic [127:0] wr_data,
   output logic [15:0]  wr_strb,
   input  logic         wr_credit
 );
 
-  // Finished tiles
+  // Finished tiles, the oldest one being sent
   logic [7:0] finished [8];
   logic [2:0] finished_head;
   logic [2:0] finished_tail;
   logic [3:0] finished_count;
+  logic [6:0] head_size;
+  logic       head_last;
+  logic [6:0] next_size;
+  logic       next_last;
+
+  assign {head_last, head_size} = finished[finished_head];
+  assign {next_last, next_size} = finished[finished_head + 3'd1];
 
   always_ff @(posedge clk) begin
     if (tile_done) begin
@@ -49,119 +56,135 @@ module lane_tx (
     end
   end
 
-  // Tile being read
-  logic       reading;
-  logic [6:0] words_left;
-  logic       run_end;
+  // Send side
+  logic       credit;
+  logic [2:0] credits;
+  logic       credit_ok;
+  logic       target_ok;
+  logic [2:0] skip;
+  logic       beat;
+  logic [6:0] sent;
   logic       meta_due;
-  logic       begin_tile;
+  logic       send_data;
+  logic       send_meta;
+  logic       drop;
+  logic       tile_end;
 
-  assign begin_tile = !reading && !meta_due && (finished_count != 4'd0) && send_valid;
-  assign send_pop = begin_tile;
+  assign credit_ok = (credits != 3'd0) || credit;
+  assign target_ok = !meta_due && (finished_count != 4'd0) && ((sent != 7'd0) || send_valid);
+  assign beat = read_arrived && (skip == 3'd0);
+  assign send_data = beat && target_ok && credit_ok;
+  assign drop = beat && !(target_ok && credit_ok);
+  assign send_meta = meta_due && credit_ok;
+  assign tile_end = send_data && (sent + 7'd1 == head_size);
 
-  // Beat buffer
-  // A slot is held from the read request until the beat leaves, and a beat
-  // leaving in this cycle frees its slot for a request in the same cycle.
-  logic [127:0] beats [4];
-  logic [15:0]  strobes [4];
-  logic [1:0]   beat_head;
-  logic [1:0]   beat_tail;
-  logic [2:0]   beat_count;
-  logic [2:0]   in_flight;
-  logic [2:0]   credits;
-  logic         credit;
-  logic         send;
-  logic         room;
-  logic         meta_push;
-
-  assign send = (beat_count != 3'd0) && ((credits != 3'd0) || credit);
-  assign room = (beat_count + in_flight - 3'(send)) < 3'd4;
-  assign read_request = reading && room;
-  assign meta_push = meta_due && room && (in_flight == 3'd0);
-  assign meta_taken = meta_push;
+  assign send_pop = send_data && (sent == 7'd0);
+  assign meta_taken = send_meta;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       finished_head <= '0;
       finished_tail <= '0;
       finished_count <= '0;
-      reading <= 1'b0;
-      words_left <= '0;
-      run_end <= 1'b0;
+      credit <= 1'b0;
+      credits <= 3'd4;
+      sent <= '0;
       meta_due <= 1'b0;
-      read_address <= '0;
       dst_released <= '0;
+      wr_valid <= 1'b0;
     end else begin
+      credit <= wr_credit;
+      credits <= credits + 3'(credit) - 3'(send_data || send_meta);
+      wr_valid <= send_data || send_meta;
       if (tile_done) begin
         finished_tail <= finished_tail + 3'd1;
       end
-      if (begin_tile) begin
-        finished_head <= finished_head + 3'd1;
-      end
-      finished_count <= finished_count + 4'(tile_done) - 4'(begin_tile);
-      if (begin_tile) begin
-        reading <= 1'b1;
-        words_left <= finished[finished_head][6:0];
-        run_end <= finished[finished_head][7];
-      end else if (read_request) begin
-        words_left <= words_left - 7'd1;
-        read_address <= read_address + 7'd1;
+      finished_count <= finished_count + 4'(tile_done) - 4'(tile_end);
+      if (send_data) begin
         dst_released <= dst_released + 8'd1;
-        if (words_left == 7'd1) begin
-          reading <= 1'b0;
-          meta_due <= run_end;
-        end
+        sent <= sent + 7'd1;
       end
-      if (meta_push) begin
+      if (tile_end) begin
+        finished_head <= finished_head + 3'd1;
+        sent <= '0;
+        meta_due <= head_last;
+      end else if (send_meta) begin
         meta_due <= 1'b0;
       end
     end
   end
 
-  // Beat buffer and credits
-  logic       buffer_push;
-  logic [127:0] push_data;
-  logic [15:0]  push_strobe;
-
-  assign buffer_push = read_return || meta_push;
-  assign push_data = read_return ? read_data : meta_data;
-  assign push_strobe = read_return ? 16'hFFFF : meta_strobe;
-
   always_ff @(posedge clk) begin
-    if (buffer_push) begin
-      beats[beat_tail] <= push_data;
-      strobes[beat_tail] <= push_strobe;
-    end
+    wr_strb <= send_meta ? meta_strobe : 16'hFFFF;
   end
+
+  // Read side
+  // Reads run ahead by the words in flight, into the next finished tile if
+  // need be. After a run's last tile one cycle is left empty for the run's
+  // metadata beat.
+  logic       read_next;
+  logic [6:0] read_count;
+  logic       gap;
+  logic       hold;
+  logic [2:0] in_flight;
+  logic [6:0] read_size;
+  logic       read_last;
+  logic       in_tile;
+  logic       advance;
+  logic       resume;
+
+  assign read_size = read_next ? next_size : head_size;
+  assign read_last = read_next ? next_last : head_last;
+  assign in_tile = (read_next ? (finished_count > 4'd1) : (finished_count != 4'd0)) && (read_count != read_size);
+  assign advance = !read_next && (finished_count > 4'd1) && (read_count == head_size);
+  assign read_request = !hold && !gap && (in_tile || advance);
+  assign resume = credit_ok && !meta_due && ((sent != 7'd0) || send_valid);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      beat_head <= '0;
-      beat_tail <= '0;
-      beat_count <= '0;
+      read_address <= '0;
+      read_next <= 1'b0;
+      read_count <= '0;
+      gap <= 1'b0;
+      hold <= 1'b0;
       in_flight <= '0;
-      credits <= 3'd4;
-      credit <= 1'b0;
-      wr_valid <= 1'b0;
+      skip <= '0;
     end else begin
-      credit <= wr_credit;
-      if (buffer_push) begin
-        beat_tail <= beat_tail + 2'd1;
+      in_flight <= in_flight + 3'(read_request) - 3'(read_arrived);
+      if (drop) begin
+        read_address <= dst_released[6:0];
+        read_next <= 1'b0;
+        read_count <= sent;
+        gap <= 1'b0;
+        hold <= 1'b1;
+        skip <= in_flight + 3'(read_request) - 3'd1;
+      end else begin
+        if (read_arrived && (skip != 3'd0)) begin
+          skip <= skip - 3'd1;
+        end
+        if (hold && resume) begin
+          hold <= 1'b0;
+        end
+        gap <= read_request && in_tile && read_last && (read_count + 7'd1 == read_size);
+        if (read_request) begin
+          read_address <= read_address + 7'd1;
+        end
+        if (tile_end) begin
+          read_next <= 1'b0;
+          if (read_request && advance) begin
+            read_count <= 7'd1;
+          end else if (read_next) begin
+            read_count <= read_count + 7'(read_request);
+          end else begin
+            read_count <= '0;
+          end
+        end else if (read_request && advance) begin
+          read_next <= 1'b1;
+          read_count <= 7'd1;
+        end else if (read_request) begin
+          read_count <= read_count + 7'd1;
+        end
       end
-      if (send) begin
-        beat_head <= beat_head + 2'd1;
-      end
-      beat_count <= beat_count + 3'(buffer_push) - 3'(send);
-      in_flight <= in_flight + 3'(read_request) - 3'(read_return);
-      credits <= credits + 3'(credit) - 3'(send);
-      wr_valid <= send;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (send) begin
-      wr_data <= beats[beat_head];
-      wr_strb <= strobes[beat_head];
     end
   end
 

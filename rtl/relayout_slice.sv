@@ -352,27 +352,28 @@ module relayout_slice #(
   // Destination ring and lane
   logic         dst_read_request;
   logic [6:0]   dst_read_address;
-  logic         dst_return;
-  logic [127:0] dst_data;
+  logic         dst_arrived;
   logic [127:0] meta_beat;
   logic [15:0]  meta_strobe;
   logic         meta_taken;
 
   dst_buf u_dst_buf (
-    .clk           (clk),
-    .rst_n         (reset_n),
+    .clk            (clk),
+    .rst_n          (reset_n),
     .cross_request  (cross_write_request),
     .cross_address  (cross_write_address),
     .cross_data     (cross_write_data),
     .cross_grant    (cross_write_grant),
-    .mask_request  (mask_write_request),
-    .mask_address  (mask_write_address),
-    .mask_data     (mask_write_data),
-    .mask_grant    (mask_write_grant),
-    .read_request  (dst_read_request),
-    .read_address  (dst_read_address),
-    .read_return   (dst_return),
-    .read_data     (dst_data)
+    .mask_request   (mask_write_request),
+    .mask_address   (mask_write_address),
+    .mask_data      (mask_write_data),
+    .mask_grant     (mask_write_grant),
+    .read_request   (dst_read_request),
+    .read_address   (dst_read_address),
+    .read_arrived   (dst_arrived),
+    .meta_select    (meta_taken),
+    .meta_data      (meta_beat),
+    .lane_data      (wr_data)
   );
 
   meta_enc u_meta_enc (
@@ -395,16 +396,13 @@ module relayout_slice #(
     .tile_last    (tile_last),
     .send_valid   (send_valid),
     .send_pop     (send_pop),
-    .meta_data    (meta_beat),
     .meta_strobe  (meta_strobe),
     .meta_taken   (meta_taken),
     .read_request (dst_read_request),
     .read_address (dst_read_address),
-    .read_return  (dst_return),
-    .read_data    (dst_data),
+    .read_arrived (dst_arrived),
     .dst_released (dst_released),
     .wr_valid     (wr_valid),
-    .wr_data      (wr_data),
     .wr_strb      (wr_strb),
     .wr_credit    (wr_credit)
   );
