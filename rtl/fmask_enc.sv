@@ -1,9 +1,10 @@
 // Fragment mask encoder
 //
-// Once the crossbar has reserved a tile in the destination ring, we pack its
-// new pointers in the destination encoding, four pixels a cycle, into a bit
-// accumulator and write every full 128-bit word at the head of the tile.
-// The pointer buffer is released as soon as the last pixels have been read.
+// Once the crossbar has reserved a tile in the destination ring, we write
+// its mask words one a cycle at the head of the tile. Each word is picked
+// straight out of the new pointers by the destination's sample count, pointer
+// width and word index. The encoder has the write port first, so it never
+// waits, and the pointer buffer is released with the last word.
 
 module fmask_enc (
   input  logic         clk,
@@ -23,80 +24,42 @@ module fmask_enc (
   input  logic         write_grant
 );
 
-  typedef enum logic [1:0] {
-    IDLE,
-    PACK,
-    FLUSH
-  } state_t;
-
-  state_t state;
-
   // Destination shape
-  logic [1:0] sample_bits;
-  logic [1:0] width;
-  logic [4:0] pixel_bits;
+  logic [1:0] start_sample_bits;
+  logic [1:0] start_width;
+  logic [4:0] start_pixel_bits;
+  logic [2:0] start_words;
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      sample_bits <= tile_record[19:18] + 2'd1;
-      if (tile_record[20]) begin
-        width <= tile_record[19:18] + 2'd1;
-      end else if (tile_count == 3'd0) begin
-        width <= 2'd0;
-      end else if (tile_count == 3'd1) begin
-        width <= 2'd1;
-      end else if (tile_count[2] == 1'b0) begin
-        width <= 2'd2;
-      end else begin
-        width <= 2'd3;
-      end
-    end
-  end
-
-  assign pixel_bits = {3'b0, width} << sample_bits;
-
-  // Four pixels of the destination mask
-  logic [2:0]   group;
-  logic [95:0]  pixels;
-  logic [95:0]  chunk;
-  logic [6:0]   chunk_bits;
-
-  assign pixels = new_pointers[group*96 +: 96];
-  assign chunk_bits = {pixel_bits, 2'b00};
+  assign start_sample_bits = tile_record[19:18] + 2'd1;
 
   always_comb begin
-    chunk = '0;
-    for (int shift = 1; shift <= 3; shift++) begin
-      for (int w = 1; w <= 3; w++) begin
-        if (sample_bits == 2'(shift) && width == 2'(w)) begin
-          for (int pixel = 0; pixel < 4; pixel++) begin
-            for (int sample = 0; sample < (1 << shift); sample++) begin
-              for (int b = 0; b < w; b++) begin
-                chunk[(pixel * (1 << shift) + sample) * w + b] = pixels[pixel*24 + sample*3 + b];
-              end
-            end
-          end
-        end
-      end
+    if (tile_record[20]) begin
+      start_width = start_sample_bits;
+    end else if (tile_count == 3'd0) begin
+      start_width = 2'd0;
+    end else if (tile_count == 3'd1) begin
+      start_width = 2'd1;
+    end else if (tile_count[2] == 1'b0) begin
+      start_width = 2'd2;
+    end else begin
+      start_width = 2'd3;
     end
   end
 
-  // Accumulator
-  logic [223:0] accumulator;
-  logic [223:0] merged;
-  logic [7:0]   fill;
-  logic [7:0]   filled;
-  logic         stall;
+  assign start_pixel_bits = {3'b0, start_width} << start_sample_bits;
+  assign start_words = 3'((start_pixel_bits + 5'd3) >> 2);
 
-  assign merged = accumulator | ({128'b0, chunk} << fill);
-  assign filled = fill + {1'b0, chunk_bits};
-
-  assign write_request = ((state == PACK) && filled[7]) || (state == FLUSH);
-  assign write_data = (state == FLUSH) ? accumulator[127:0] : merged[127:0];
-  assign stall = write_request && !write_grant;
+  logic [1:0] sample_bits;
+  logic [1:0] width;
+  logic [2:0] word;
+  logic [2:0] last_word;
+  logic       active;
 
   always_ff @(posedge clk) begin
     if (start) begin
+      sample_bits <= start_sample_bits;
+      width <= start_width;
+      last_word <= start_words - 3'd1;
       write_address <= start_address;
     end else if (write_request && write_grant) begin
       write_address <= write_address + 7'd1;
@@ -105,45 +68,47 @@ module fmask_enc (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state <= IDLE;
-      group <= '0;
-      fill <= '0;
-      accumulator <= '0;
-    end else if (!stall) begin
-      unique case (state)
-        IDLE: begin
-          group <= '0;
-          fill <= '0;
-          accumulator <= '0;
-          if (start) begin
-            state <= PACK;
-          end
-        end
-        PACK: begin
-          group <= group + 3'd1;
-          if (filled[7]) begin
-            accumulator <= merged >> 128;
-            fill <= {1'b0, filled[6:0]};
-          end else begin
-            accumulator <= merged;
-            fill <= filled;
-          end
-          if (group == 3'd7) begin
-            if (filled[6:0] != 7'd0) begin
-              state <= FLUSH;
-            end else begin
-              state <= IDLE;
-            end
-          end
-        end
-        FLUSH: begin
-          state <= IDLE;
-        end
-      endcase
+      active <= 1'b0;
+      word <= '0;
+    end else if (start) begin
+      active <= (start_words != 3'd0);
+      word <= '0;
+    end else if (write_request && write_grant) begin
+      word <= word + 3'd1;
+      if (word == last_word) begin
+        active <= 1'b0;
+      end
     end
   end
 
-  assign pointers_release = (state == PACK) && (group == 3'd7) && !stall;
-  assign idle = (state == IDLE);
+  assign write_request = active;
+  assign idle = !active;
+  assign pointers_release = (start && (start_words == 3'd0)) || (active && write_grant && (word == last_word));
+
+  // Mask words of every shape
+  // Sample j of pixel p sits at bit (p S + j) W of the mask. A pointer is
+  // never wider than the log2 of the sample count, since no pixel keeps more
+  // fragments than it has samples, so six shapes remain.
+  logic [767:0] shaped [6];
+
+  for (genvar shift = 1; shift <= 3; shift++) begin : g_samples
+    for (genvar w = 1; w <= shift; w++) begin : g_width
+      localparam int PIXEL_BITS = w << shift;
+
+      for (genvar n = 0; n < 768; n++) begin : g_bit
+        if (n < 32 * PIXEL_BITS) begin : g_used
+          assign shaped[shift * (shift - 1) / 2 + w - 1][n]
+                 = new_pointers[(n / PIXEL_BITS) * 24 + ((n % PIXEL_BITS) / w) * 3 + (n % PIXEL_BITS) % w];
+        end else begin : g_unused
+          assign shaped[shift * (shift - 1) / 2 + w - 1][n] = 1'b0;
+        end
+      end
+    end
+  end
+
+  logic [2:0] shape;
+
+  assign shape = 3'((sample_bits * (sample_bits - 2'd1)) / 2) + 3'(width) - 3'd1;
+  assign write_data = shaped[shape][word*128 +: 128];
 
 endmodule
