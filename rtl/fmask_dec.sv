@@ -1,11 +1,11 @@
 // Fragment mask decoder
 //
-// We fetch a tile's mask words from the source ring into a 768-bit register
-// and then shift it down by one group of PIXELS_PER_CYCLE pixels a cycle.
-// Each pixel's pointers are unpacked into eight canonical 3-bit samples, and
-// a pointer at or above the tile's fragment count is read as fragment 0.
-// ptr_range_err records that for a later sticky status bit and is kept even
-// though nothing reads it yet.
+// We stream a tile's mask words from the source ring through a two-word
+// window and take one group of PIXELS_PER_CYCLE pixels out of it each cycle
+// that the window holds the group's bits. Each pixel's pointers are unpacked
+// into eight canonical 3-bit samples, and a pointer at or above the tile's
+// fragment count is read as fragment 0. ptr_range_err records that for a
+// later sticky status bit and is kept even though nothing reads it yet.
 
 module fmask_dec #(
   // 2, 4 or 8; it must divide the 32 pixels of a tile
@@ -39,15 +39,7 @@ module fmask_dec #(
   localparam int GROUPS = 32 / PIXELS_PER_CYCLE;
   localparam int GROUP_BITS = $clog2(GROUPS);
   localparam int WINDOW = PIXELS_PER_CYCLE * 24;
-
-  typedef enum logic [1:0] {
-    IDLE,
-    LOAD,
-    HOLD,
-    DECODE
-  } state_t;
-
-  state_t state;
+  localparam int GRAIN = PIXELS_PER_CYCLE * 2;
 
   // Current tile
   logic [9:0] start;
@@ -56,6 +48,7 @@ module fmask_dec #(
   logic       fixed;
   logic       report;
   logic       convert;
+  logic       active;
 
   assign start = tile_record[9:0];
   assign count = tile_record[12:10];
@@ -63,6 +56,7 @@ module fmask_dec #(
   assign fixed = tile_record[15];
   assign report = tile_record[26];
   assign convert = tile_record[27];
+  assign record_ready = !active;
 
   always_ff @(posedge clk) begin
     if (record_valid && record_ready) begin
@@ -74,6 +68,7 @@ module fmask_dec #(
   logic [1:0] width;
   logic [4:0] pixel_bits;
   logic [2:0] mask_words;
+  logic [7:0] group_size;
 
   always_comb begin
     if (fixed) begin
@@ -91,10 +86,27 @@ module fmask_dec #(
 
   assign pixel_bits = {3'b0, width} << sample_bits;
   assign mask_words = 3'((pixel_bits + 5'd3) >> 2);
+  assign group_size = 8'(pixel_bits * PIXELS_PER_CYCLE);
+
+  // Window
+  // A group's bits start at offset in the low word and never reach past the
+  // high word. A read is issued only while the window and the reads in
+  // flight hold less than two words, so every word finds a place.
+  logic [127:0] low;
+  logic [127:0] high;
+  logic [1:0]   held;
+  logic [1:0]   in_flight;
+  logic [6:0]   offset;
+  logic [8:0]   span;
+  logic [1:0]   needed;
+  logic [1:0]   consumed;
+  logic [1:0]   remaining;
+
+  assign span = {2'b0, offset} + {1'b0, group_size};
+  assign needed = 2'((span + 9'd127) >> 7);
 
   // Fetch
   logic [2:0] issued;
-  logic [2:0] returned;
   logic [9:0] next_word;
   logic [9:0] lead;
   logic       arrived;
@@ -103,111 +115,110 @@ module fmask_dec #(
   assign lead = src_written - next_word;
   assign arrived = (lead != 10'd0) && !lead[9];
 
-  assign read_request = (state == LOAD) && (issued != mask_words) && arrived;
+  assign read_request = active && (issued != mask_words) && arrived && ({1'b0, held} + {1'b0, in_flight} < 3'd2);
   assign read_address = next_word[6:0];
-  assign record_ready = (state == IDLE);
 
   // Sequencing
-  logic [GROUP_BITS-1:0]     group;
-  logic                      go;
+  // A tile waits for room in the remap banks and the size entries before
+  // its first group only.
+  logic [GROUP_BITS-1:0] group;
+  logic                  decoding;
+  logic                  go;
+  logic                  emit;
+  logic                  tile_end;
 
   assign go = (!convert || convert_room) && (!report || report_room);
+  assign emit = active && (held >= needed) && (decoding || go);
+  assign tile_end = emit && (group == GROUP_BITS'(GROUPS - 1));
+  assign consumed = emit ? 2'(span >> 7) : 2'd0;
+  assign remaining = held - consumed;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state <= IDLE;
+      active <= 1'b0;
+      decoding <= 1'b0;
       issued <= '0;
-      returned <= '0;
+      in_flight <= '0;
+      held <= '0;
+      offset <= '0;
       group <= '0;
     end else begin
-      unique case (state)
-        IDLE: begin
-          issued <= '0;
-          returned <= '0;
-          group <= '0;
-          if (record_valid) begin
-            state <= LOAD;
-          end
-        end
-        LOAD: begin
-          if (read_request && read_grant) begin
-            issued <= issued + 3'd1;
-          end
-          if (read_return) begin
-            returned <= returned + 3'd1;
-          end
-          if (returned == mask_words) begin
-            state <= HOLD;
-          end
-        end
-        HOLD: begin
-          if (go) begin
-            state <= DECODE;
-          end
-        end
-        DECODE: begin
-          group <= group + 1'b1;
-          if (group == GROUP_BITS'(GROUPS - 1)) begin
-            state <= IDLE;
-          end
-        end
-      endcase
-    end
-  end
-
-  // Mask register
-  // Each 128-bit slot has its own clock gate, opened by a returning word for
-  // that slot or by a shift of the whole register.
-  logic [767:0] mask;
-  logic [767:0] shifted;
-  logic         shifting;
-
-  assign shifting = (state == DECODE);
-
-  always_comb begin
-    unique case (pixel_bits)
-      5'd2:    shifted = mask >> (2 * PIXELS_PER_CYCLE);
-      5'd4:    shifted = mask >> (4 * PIXELS_PER_CYCLE);
-      5'd6:    shifted = mask >> (6 * PIXELS_PER_CYCLE);
-      5'd8:    shifted = mask >> (8 * PIXELS_PER_CYCLE);
-      5'd12:   shifted = mask >> (12 * PIXELS_PER_CYCLE);
-      5'd16:   shifted = mask >> (16 * PIXELS_PER_CYCLE);
-      default: shifted = mask >> (24 * PIXELS_PER_CYCLE);
-    endcase
-  end
-
-  for (genvar slot = 0; slot < 6; slot++) begin : g_slot
-    logic slot_clk;
-    logic slot_load;
-
-    assign slot_load = read_return && (returned == 3'(slot));
-
-    clock_gate u_clock_gate (
-      .clk         (clk),
-      .enable      (shifting || slot_load),
-      .test_enable (scan_en),
-      .gated_clk   (slot_clk)
-    );
-
-    logic [127:0] word;
-
-    always_ff @(posedge slot_clk) begin
-      if (shifting) begin
-        word <= shifted[128*slot +: 128];
-      end else begin
-        word <= read_data;
+      if (record_valid && record_ready) begin
+        active <= 1'b1;
+      end
+      if (read_request && read_grant) begin
+        issued <= issued + 3'd1;
+      end
+      in_flight <= in_flight + 2'(read_request && read_grant) - 2'(read_return);
+      held <= remaining + 2'(read_return);
+      if (emit) begin
+        decoding <= 1'b1;
+        group <= group + 1'b1;
+        offset <= span[6:0];
+      end
+      if (tile_end) begin
+        active <= 1'b0;
+        decoding <= 1'b0;
+        issued <= '0;
+        held <= '0;
+        offset <= '0;
+        group <= '0;
       end
     end
+  end
 
-    assign mask[128*slot +: 128] = word;
+  // Each word has its own clock gate, opened by a returning word for it or
+  // by the high word moving down.
+  logic low_shift;
+  logic low_load;
+  logic high_load;
+  logic low_clk;
+  logic high_clk;
+
+  assign low_shift = (consumed != 2'd0) && (remaining != 2'd0);
+  assign low_load = low_shift || (read_return && (remaining == 2'd0));
+  assign high_load = read_return && (remaining == 2'd1);
+
+  clock_gate u_low_gate (
+    .clk         (clk),
+    .enable      (low_load),
+    .test_enable (scan_en),
+    .gated_clk   (low_clk)
+  );
+
+  clock_gate u_high_gate (
+    .clk         (clk),
+    .enable      (high_load),
+    .test_enable (scan_en),
+    .gated_clk   (high_clk)
+  );
+
+  always_ff @(posedge low_clk) begin
+    low <= low_shift ? high : read_data;
+  end
+
+  always_ff @(posedge high_clk) begin
+    high <= read_data;
+  end
+
+  // Group bits
+  logic [WINDOW+255:0] pair;
+  logic [WINDOW-1:0]   window;
+
+  assign pair = {{WINDOW{1'b0}}, high, low};
+
+  always_comb begin
+    window = '0;
+    for (int position = 0; position < 128 / GRAIN; position++) begin
+      if (offset == 7'(position * GRAIN)) begin
+        window = pair[position*GRAIN +: WINDOW];
+      end
+    end
   end
 
   // Unpack one group of pixels
-  logic [WINDOW-1:0] window;
   logic [PIXELS_PER_CYCLE*24-1:0] pointers;
   logic out_of_range;
-
-  assign window = mask[WINDOW-1:0];
 
   always_comb begin
     out_of_range = 1'b0;
@@ -241,14 +252,14 @@ module fmask_dec #(
       pixels_first <= 1'b0;
       pixels_last <= 1'b0;
     end else begin
-      pixels_valid <= shifting;
-      pixels_first <= shifting && (group == '0);
-      pixels_last <= shifting && (group == GROUP_BITS'(GROUPS - 1));
+      pixels_valid <= emit;
+      pixels_first <= emit && (group == '0);
+      pixels_last <= tile_end;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (shifting) begin
+    if (emit) begin
       pixels_pointers <= pointers;
     end
   end
@@ -260,7 +271,7 @@ module fmask_dec #(
     if (!rst_n) begin
       ptr_range_err <= 1'b0;
     end else begin
-      ptr_range_err <= shifting && out_of_range;
+      ptr_range_err <= emit && out_of_range;
     end
   end
 
