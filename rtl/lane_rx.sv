@@ -112,7 +112,8 @@ module lane_rx (
   end
 
   // Metadata FIFO
-  logic [127:0] metas [2];
+  // Bits 31:29 of each metadata word are reserved and not kept.
+  logic [115:0] metas [2];
   logic         meta_head;
   logic         meta_tail;
   logic [1:0]   meta_count;
@@ -122,7 +123,7 @@ module lane_rx (
 
   always_ff @(posedge clk) begin
     if (meta_push) begin
-      metas[meta_tail] <= ring_data;
+      metas[meta_tail] <= {ring_data[124:96], ring_data[92:64], ring_data[60:32], ring_data[28:0]};
     end
   end
 
@@ -143,6 +144,10 @@ module lane_rx (
   end
 
   assign meta_valid = (meta_count != 2'd0);
-  assign meta_data = metas[meta_head];
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      meta_data[32*k +: 32] = {3'b0, metas[meta_head][29*k +: 29]};
+    end
+  end
 
 endmodule

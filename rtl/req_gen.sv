@@ -239,16 +239,9 @@ module req_gen (
   // Span, one cycle after capture, and the plan set up in the next cycle
   logic [6:0] run_size [4];
 
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      for (int k = 0; k < 4; k++) begin
-        if (2'(k) >= plan_word[93:92] && 2'(k) <= plan_word[95:94]) begin
-          run_size[k] <= 7'(mask_words(plan_word[68:64], meta_data[32*k + 24 +: 3]))
-                         + {meta_data[32*k + 24 +: 3], 3'b0} + 7'd8;
-        end else begin
-          run_size[k] <= '0;
-        end
-      end
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      run_size[k] = (2'(k) >= first && 2'(k) <= last) ? tile_size[k] : 7'd0;
     end
   end
 
@@ -284,17 +277,16 @@ module req_gen (
   logic        read_phase;
   logic [1:0]  read_tile;
   logic [8:0]  span_left;
-  logic [43:0] data_address;
   logic        read_active;
   logic        read_load;
+  logic        meta_due;
   logic        meta_load;
   logic        mask_load;
   logic        data_load;
   logic [4:0]  data_length;
   logic [24:0] data_offset;
   logic        data_step;
-  logic [43:0] meta_address;
-  logic [43:0] mask_address;
+  logic [43:0] read_address;
   logic        read_settling;
 
   assign read_active = planning && !measure && !plan_start && !requests_done;
@@ -305,19 +297,33 @@ module req_gen (
   assign piece_limit = (ring_free < 8'd32) ? {1'b0, ring_free} : 9'd32;
   assign data_length = (span_left > piece_limit) ? 5'(piece_limit - 9'd1) : 5'(span_left - 9'd1);
 
-  // Request addresses are summed a cycle ahead from registered offsets, and
-  // no request is loaded in the cycle after anything they depend on moved.
-  always_ff @(posedge clk) begin
-    meta_address <= {src_base(runs[meta_run]), 12'b0} + {26'b0, group_index(runs[meta_run])};
-    mask_address <= {src_base(plan_word), 12'b0} + {20'b0, tile_offset[read_tile]};
-    data_address <= {src_base(plan_word), 12'b0} + {19'b0, data_offset};
+  // The next request's address is summed a cycle ahead from registered
+  // offsets, for the kind of request that the registered state picks, and no
+  // request is loaded in the cycle after anything it depends on moved.
+  logic [31:0] read_base;
+  logic [24:0] read_offset;
+
+  assign meta_due = (waiting != 3'd0) && (metas_ahead < 2'd2);
+
+  always_comb begin
+    if (meta_due) begin
+      read_base = src_base(runs[meta_run]);
+      read_offset = {7'b0, group_index(runs[meta_run])};
+    end else begin
+      read_base = src_base(plan_word);
+      read_offset = read_phase ? data_offset : {1'b0, tile_offset[read_tile]};
+    end
   end
 
-  assign meta_load = !rq_valid && !read_settling && kind_space && (waiting != 3'd0) && (metas_ahead < 2'd2);
-  assign mask_load = !rq_valid && !read_settling && kind_space && !meta_load && read_active && !read_phase
+  always_ff @(posedge clk) begin
+    read_address <= {read_base, 12'b0} + {19'b0, read_offset};
+  end
+
+  assign meta_load = !rq_valid && !read_settling && kind_space && meta_due;
+  assign mask_load = !rq_valid && !read_settling && kind_space && !meta_due && read_active && !read_phase
                      && (tile_mask[read_tile] != 3'd0)
                      && ({5'b0, tile_mask[read_tile]} <= ring_free);
-  assign data_load = !rq_valid && !read_settling && kind_space && !meta_load && read_active && read_phase
+  assign data_load = !rq_valid && !read_settling && kind_space && !meta_due && read_active && read_phase
                      && ((ring_free >= 8'd16) || ({1'b0, ring_free} >= span_left));
   assign read_load = meta_load || mask_load || data_load;
   assign meta_issue = meta_load;
@@ -333,14 +339,14 @@ module req_gen (
   end
 
   always_ff @(posedge clk) begin
+    if (read_load) begin
+      rq_addr <= read_address;
+    end
     if (meta_load) begin
-      rq_addr <= meta_address;
       rq_len <= 5'd0;
     end else if (mask_load) begin
-      rq_addr <= mask_address;
       rq_len <= 5'(tile_mask[read_tile] - 3'd1);
     end else if (data_load) begin
-      rq_addr <= data_address;
       rq_len <= data_length;
     end
   end
@@ -407,7 +413,7 @@ module req_gen (
       read_settling <= 1'b0;
     end else begin
       data_step <= data_load;
-      read_settling <= run_taken || meta_load || mask_load || skip_mask || plan_start || data_step;
+      read_settling <= run_taken || capture || meta_load || mask_load || skip_mask || plan_start || data_step;
     end
   end
 
@@ -425,8 +431,10 @@ module req_gen (
   // [22:18], its place in the group [24:23], whether it is the run's last
   // tile [25], whether its size is reported [26] and whether it is converted
   // [27]. A prepass record is reported and not converted, and the tile's
-  // second record is then converted and not reported.
-  logic [27:0] records [8];
+  // second record is then converted and not reported. The queue keeps the
+  // run's index in place of the formats, which stay in the run table until
+  // the run is done.
+  logic [19:0] records [8];
   logic [2:0]  record_head;
   logic [2:0]  record_tail;
   logic [3:0]  record_count;
@@ -434,15 +442,16 @@ module req_gen (
   logic [1:0]  record_tile;
   logic [9:0]  record_start;
   logic        record_push;
-  logic [27:0] record_word;
+  logic [19:0] record_word;
+  logic [19:0] record_head_word;
+  logic [4:0]  record_formats [2];
 
   assign record_push = planning && !measure && !plan_start && !records_done && (record_count < 4'd8);
   assign record_word = {record_phase,
                         !(record_phase && prepass),
                         record_tile == last,
                         record_tile,
-                        plan_word[73:69],
-                        plan_word[68:64],
+                        plan_run,
                         tile_count[record_tile],
                         record_start};
 
@@ -498,7 +507,10 @@ module req_gen (
   end
 
   assign record_valid = (record_count != 4'd0);
-  assign record = records[record_head];
+  assign record_head_word = records[record_head];
+  assign record_formats[0] = runs[record_head_word[14:13]][68:64];
+  assign record_formats[1] = runs[record_head_word[14:13]][73:69];
+  assign record = {record_head_word[19:15], record_formats[1], record_formats[0], record_head_word[12:0]};
 
   // The plan ends once its requests and records are out.
   assign finish_plan = planning && !measure && !plan_start && requests_done && records_done;
@@ -564,22 +576,27 @@ module req_gen (
     end
   end
 
-  // Both addresses are summed a cycle ahead, out of the path that decides
-  // the piece. A piece waits one cycle after its offset has moved.
-  logic [43:0] piece_address;
-  logic [43:0] meta_write_address;
+  // The next request's address is summed a cycle ahead, out of the path
+  // that decides the piece, for the metadata beat once every piece is out. A
+  // piece waits one cycle after its offset has moved, and the last piece's
+  // offset step keeps the metadata beat back for a cycle as well.
+  logic [43:0] write_address;
+  logic [24:0] write_address_offset;
+
+  assign write_address_offset = (write_complete && (pending == 9'd0)) ? {7'b0, group_index(write_word)}
+                                                                     : write_offset;
 
   always_ff @(posedge clk) begin
-    piece_address <= {dst_base(write_word), 12'b0} + {19'b0, write_offset};
-    meta_write_address <= {dst_base(write_word), 12'b0} + {26'b0, group_index(write_word)};
+    write_address <= {dst_base(write_word), 12'b0} + {19'b0, write_address_offset};
   end
 
   always_ff @(posedge clk) begin
+    if (piece_load || meta_write_load) begin
+      wq_addr <= write_address;
+    end
     if (piece_load) begin
-      wq_addr <= piece_address;
       wq_len <= piece_length;
     end else if (meta_write_load) begin
-      wq_addr <= meta_write_address;
       wq_len <= 5'd0;
     end
   end
