@@ -56,6 +56,13 @@ module lane_tx (
     end
   end
 
+  // A finished tile must always find a free entry.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(tile_done && (finished_count == 4'd8)));
+    end
+  end
+
   // Send side
   logic       credit;
   logic [2:0] credits;
@@ -78,7 +85,9 @@ module lane_tx (
   assign send_meta = meta_due && credit_ok;
   assign tile_end = send_data && (sent + 7'd1 == head_size);
 
-  assign send_pop = send_data && (sent == 7'd0);
+  // A tile leaves tile_ctl with its last word, so the tiles held here are
+  // never more than tile_ctl's eight entries.
+  assign send_pop = tile_end;
   assign meta_taken = send_meta;
 
   always_ff @(posedge clk) begin
