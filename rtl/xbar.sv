@@ -80,6 +80,11 @@ module xbar (
     return {block[1], block[0], half};
   endfunction
 
+  // Planes of the staging ring, from fragment order to physical order
+  function automatic logic [7:0] rotate(input logic [7:0] planes, input logic [2:0] base);
+    return 8'({planes, planes} << base >> 8);
+  endfunction
+
   // Tile contexts, one for each bank
   logic [9:0] src_start [2];
   logic [2:0] src_mask [2];
@@ -133,23 +138,20 @@ module xbar (
   end
 
   // Reader
-  // Reads go in order of block, source plane and half. Source plane p of a
-  // block lands in physical plane base + p of the staging. Blocks of at most
-  // four planes take the two halves in turn (base 0 or 4), so one block is
-  // read while the one before it is written. Wider blocks take base 0 and
-  // reuse each plane as soon as the writer has finished with it.
+  // Reads go in order of block, source plane and half. The staging is a ring
+  // of eight planes: each source plane takes the next physical plane, once
+  // the writer has finished with it, so a block is read while the ones before
+  // it are written.
   logic [1:0] read_block;
   logic [2:0] read_plane;
   logic       read_half;
   logic [2:0] read_physical;
-  logic       read_wide;
   logic [7:0] busy;
   logic [9:0] read_pointer;
   logic [9:0] read_lead;
   logic       arrived;
   logic       issue;
 
-  assign read_wide = src_planes[read_bank][2];
   assign read_lead = src_written - read_pointer;
   assign arrived = (read_lead != 10'd0) && !read_lead[9];
   assign read_request = reading && arrived && (read_half || !busy[read_physical]);
@@ -169,17 +171,15 @@ module xbar (
     successor_block = read_block;
     successor_plane = read_plane;
     successor_half = !read_half;
-    successor_physical = read_physical;
+    successor_physical = read_physical + 3'(read_half);
     tile_end = 1'b0;
     if (read_half) begin
       if (read_plane == src_planes[read_bank]) begin
         successor_plane = '0;
         successor_block = read_block + 2'd1;
-        successor_physical = read_wide ? 3'd0 : {!read_physical[2], 2'b00};
         tile_end = (read_block == 2'd3);
       end else begin
         successor_plane = read_plane + 3'd1;
-        successor_physical = read_physical + 3'd1;
       end
     end
   end
@@ -209,11 +209,6 @@ module xbar (
       if (start) begin
         reading <= 1'b1;
         dst_reserved <= dst_reserved + {1'b0, start_size};
-        if (start_record[12]) begin
-          read_physical <= '0;
-        end else begin
-          read_physical <= {read_physical[2], 2'b00};
-        end
       end
       if (issue) begin
         read_block <= successor_block;
@@ -308,9 +303,7 @@ module xbar (
   logic [2:0] next_plane;
   logic       next_half;
   logic       next_ready;
-  logic       next_wide;
-  logic       next_base;
-  logic       write_base;
+  logic [2:0] write_base;
   logic [2:0] next_word;
   logic [7:0] next_sets [4];
   logic [31:0] next_select;
@@ -322,6 +315,7 @@ module xbar (
   logic        stage_bank;
   logic [6:0]  stage_address;
   logic [31:0] stage_select;
+  logic [2:0]  stage_base;
   logic [1:0]  stage_choice;
   logic [7:0]  stage_planes;
   logic [7:0]  stage_free;
@@ -332,8 +326,6 @@ module xbar (
 
   assign next_ready = started[next_bank] && !written[next_bank];
   assign next_word = block_word(dst_tiling[next_bank], next_block, next_half);
-  assign next_wide = src_planes[next_bank][2];
-  assign next_base = !next_wide && write_base;
   assign next_last = (next_plane == dst_planes[next_bank]);
 
   always_comb begin
@@ -346,7 +338,7 @@ module xbar (
         select[fragment] = next_sets[slot][fragment] && (below == next_plane);
         below = below + 3'(next_sets[slot][fragment]);
       end
-      next_select[slot*8 +: 8] = next_base ? {select[3:0], select[7:4]} : select;
+      next_select[slot*8 +: 8] = select;
     end
   end
 
@@ -355,13 +347,13 @@ module xbar (
     logic [7:0] upper;
     planes = (8'd2 << src_planes[next_bank]) - 8'd1;
     upper = planes & ~((8'd1 << next_plane) - 8'd1);
-    next_planes = next_base ? {planes[3:0], 4'b0} : planes;
+    next_planes = rotate(planes, write_base);
     if (!next_half) begin
       next_free = '0;
     end else if (next_last) begin
-      next_free = next_base ? {upper[3:0], 4'b0} : upper;
+      next_free = rotate(upper, write_base);
     end else begin
-      next_free = 8'd1 << {next_base, 2'b00} << next_plane;
+      next_free = 8'd1 << (write_base + next_plane);
     end
   end
 
@@ -376,7 +368,7 @@ module xbar (
       next_block <= '0;
       next_plane <= '0;
       next_half <= 1'b0;
-      write_base <= 1'b0;
+      write_base <= '0;
     end else begin
       if (advance) begin
         stage_valid <= 1'b1;
@@ -385,7 +377,7 @@ module xbar (
           if (next_last) begin
             next_plane <= '0;
             next_block <= next_block + 2'd1;
-            write_base <= !next_wide && !write_base;
+            write_base <= write_base + src_planes[next_bank] + 3'd1;
             if (next_block == 2'd3) begin
               next_bank <= !next_bank;
             end
@@ -404,6 +396,7 @@ module xbar (
       stage_bank <= next_bank;
       stage_address <= dst_start[next_bank] + 7'(dst_mask[next_bank]) + {next_plane, 3'b0} + 7'(next_word);
       stage_select <= next_select;
+      stage_base <= write_base;
       stage_choice <= {swapped[next_bank], next_half};
       stage_planes <= next_planes;
       stage_free <= next_free;
@@ -435,6 +428,8 @@ module xbar (
   always_comb begin
     for (int slot = 0; slot < 4; slot++) begin
       logic [31:0] color;
+      logic [7:0]  select;
+      select = rotate(stage_select[slot*8 +: 8], stage_base);
       color = '0;
       for (int plane = 0; plane < 8; plane++) begin
         logic [31:0] candidate;
@@ -444,7 +439,7 @@ module xbar (
           2'd2: candidate = staging[plane*256 + (slot / 2)*128 + (slot % 2)*32 +: 32];
           default: candidate = staging[plane*256 + (slot / 2)*128 + (2 + slot % 2)*32 +: 32];
         endcase
-        if (stage_select[slot*8 + plane]) begin
+        if (select[plane]) begin
           color = color | candidate;
         end
       end
