@@ -5,7 +5,9 @@
 // that the window holds the group's bits. Each pixel's pointers are unpacked
 // into eight canonical 3-bit samples, and a pointer at or above the tile's
 // fragment count is read as fragment 0. ptr_range_err records that for a
-// later sticky status bit and is kept even though nothing reads it yet.
+// later sticky status bit and is kept even though nothing reads it yet. A
+// packed tile with one fragment has no mask, and its one group stands for
+// the whole tile.
 
 module fmask_dec #(
   // 2, 4 or 8; it must divide the 32 pixels of a tile
@@ -26,7 +28,8 @@ module fmask_dec #(
   input  logic                            read_return,
   input  logic [127:0]                    read_data,
 
-  input  logic                            convert_room,
+  input  logic                            bank_room,
+  input  logic                            pointers_room,
   input  logic                            report_room,
 
   output logic                            pixels_valid,
@@ -69,6 +72,7 @@ module fmask_dec #(
   logic [4:0] pixel_bits;
   logic [2:0] mask_words;
   logic [7:0] group_size;
+  logic       uniform;
 
   always_comb begin
     if (fixed) begin
@@ -87,6 +91,7 @@ module fmask_dec #(
   assign pixel_bits = {3'b0, width} << sample_bits;
   assign mask_words = 3'((pixel_bits + 5'd3) >> 2);
   assign group_size = 8'(pixel_bits * PIXELS_PER_CYCLE);
+  assign uniform = (width == 2'd0);
 
   // Window
   // A group's bits start at offset in the low word and never reach past the
@@ -120,16 +125,16 @@ module fmask_dec #(
 
   // Sequencing
   // A tile waits for room in the remap banks and the size entries before
-  // its first group only.
+  // its first group only. A tile without a mask needs no pointer buffer.
   logic [GROUP_BITS-1:0] group;
   logic                  decoding;
   logic                  go;
   logic                  emit;
   logic                  tile_end;
 
-  assign go = (!convert || convert_room) && (!report || report_room);
+  assign go = (!convert || (bank_room && (uniform || pointers_room))) && (!report || report_room);
   assign emit = active && (held >= needed) && (decoding || go);
-  assign tile_end = emit && (group == GROUP_BITS'(GROUPS - 1));
+  assign tile_end = emit && (uniform || (group == GROUP_BITS'(GROUPS - 1)));
   assign consumed = emit ? 2'(span >> 7) : 2'd0;
   assign remaining = held - consumed;
 

@@ -4,7 +4,8 @@
 // its mask words one a cycle at the head of the tile. Each word is picked
 // straight out of the new pointers by the destination's sample count, pointer
 // width and word index. The encoder has the write port first, so it never
-// waits, and the pointer buffer is released with the last word.
+// waits, and the pointer buffer is released with the last word. A packed
+// one-fragment source tile has only zero pointers and never holds the buffer.
 
 module fmask_enc (
   input  logic         clk,
@@ -29,6 +30,7 @@ module fmask_enc (
   logic [1:0] start_width;
   logic [4:0] start_pixel_bits;
   logic [2:0] start_words;
+  logic       start_uniform;
 
   assign start_sample_bits = tile_record[19:18] + 2'd1;
 
@@ -54,12 +56,14 @@ module fmask_enc (
   logic [2:0] word;
   logic [2:0] last_word;
   logic       active;
+  logic       uniform;
 
   always_ff @(posedge clk) begin
     if (start) begin
       sample_bits <= start_sample_bits;
       width <= start_width;
       last_word <= start_words - 3'd1;
+      uniform <= start_uniform;
       write_address <= start_address;
     end else if (write_request && write_grant) begin
       write_address <= write_address + 7'd1;
@@ -83,7 +87,9 @@ module fmask_enc (
 
   assign write_request = active;
   assign idle = !active;
-  assign pointers_release = (start && (start_words == 3'd0)) || (active && write_grant && (word == last_word));
+  assign start_uniform = !tile_record[15] && (tile_record[12:10] == 3'd0);
+  assign pointers_release = (start && (start_words == 3'd0) && !start_uniform)
+                            || (active && !uniform && write_grant && (word == last_word));
 
   // Mask words of every shape
   // Sample j of pixel p sits at bit (p S + j) W of the mask. A pointer is
@@ -108,7 +114,13 @@ module fmask_enc (
 
   logic [2:0] shape;
 
-  assign shape = 3'((sample_bits * (sample_bits - 2'd1)) / 2) + 3'(width) - 3'd1;
-  assign write_data = shaped[shape][word*128 +: 128];
+  always_comb begin
+    unique case (sample_bits)
+      2'd1: shape = 3'd0;
+      2'd2: shape = 3'(width);
+      default: shape = 3'(width) + 3'd2;
+    endcase
+  end
+  assign write_data = uniform ? 128'd0 : shaped[shape][word*128 +: 128];
 
 endmodule

@@ -21,7 +21,8 @@ module frag_remap #(
   input  logic [PIXELS_PER_CYCLE*24-1:0]  pixels_pointers,
   input  logic [27:0]                     tile_record,
 
-  output logic                            convert_room,
+  output logic                            bank_room,
+  output logic                            pointers_room,
 
   // decoded tile
   output logic                            decoded_valid,
@@ -45,6 +46,10 @@ module frag_remap #(
   localparam int GROUPS = 32 / PIXELS_PER_CYCLE;
   localparam int GROUP_BITS = $clog2(GROUPS);
   localparam int LANE_BITS = $clog2(LANES);
+
+  function automatic logic uniform(input logic [27:0] tile);
+    return !tile[15] && (tile[12:10] == 3'd0);
+  endfunction
 
   // Tile context
   // The decoder holds its record until the cycle after its last pixels, so
@@ -205,7 +210,9 @@ module frag_remap #(
   logic       pointers_busy;
   logic       writing;
 
-  assign writing = stage_valid && convert;
+  // A packed one-fragment tile is left out of the buffers: the crossbar takes
+  // fragment 0 for its every pixel and the mask encoder writes zeros.
+  assign writing = stage_valid && convert && !uniform(record);
 
   for (genvar entry = 0; entry < 32; entry++) begin : g_entry
     logic       hit;
@@ -332,7 +339,7 @@ module frag_remap #(
     end else begin
       if (pixels_first && tile_record[27]) begin
         bank_busy[write_bank] <= 1'b1;
-        pointers_busy <= 1'b1;
+        pointers_busy <= !uniform(tile_record);
       end
       if (decoded_valid && decoded_record[27]) begin
         bank_full[write_bank] <= 1'b1;
@@ -350,7 +357,8 @@ module frag_remap #(
     end
   end
 
-  assign convert_room = !bank_busy[write_bank] && !pointers_busy;
+  assign bank_room = !bank_busy[write_bank];
+  assign pointers_room = !pointers_busy;
 
   assign queue_full = bank_full;
 

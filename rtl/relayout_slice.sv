@@ -174,7 +174,8 @@ module relayout_slice #(
   );
 
   // Decode and remap
-  logic                           convert_room;
+  logic                           bank_room;
+  logic                           pointers_room;
   logic                           report_room;
   logic                           pixels_valid;
   logic                           pixels_first;
@@ -197,7 +198,8 @@ module relayout_slice #(
     .read_grant      (decode_grant),
     .read_return     (decode_return),
     .read_data       (src_data),
-    .convert_room    (convert_room),
+    .bank_room       (bank_room),
+    .pointers_room   (pointers_room),
     .report_room     (report_room),
     .pixels_valid    (pixels_valid),
     .pixels_first    (pixels_first),
@@ -230,7 +232,8 @@ module relayout_slice #(
     .pixels_last      (pixels_last),
     .pixels_pointers  (pixels_pointers),
     .tile_record      (tile_record),
-    .convert_room     (convert_room),
+    .bank_room        (bank_room),
+    .pointers_room    (pointers_room),
     .decoded_valid    (decoded_valid),
     .decoded_record   (decoded_record),
     .decoded_count    (decoded_count),

@@ -303,6 +303,7 @@ module xbar (
   logic [2:0] next_plane;
   logic       next_half;
   logic       next_ready;
+  logic       next_uniform;
   logic [2:0] write_base;
   logic [2:0] next_word;
   logic [7:0] next_sets [4];
@@ -328,11 +329,17 @@ module xbar (
   assign next_word = block_word(dst_tiling[next_bank], next_block, next_half);
   assign next_last = (next_plane == dst_planes[next_bank]);
 
+  assign next_uniform = !queue_record[next_bank*28 + 15] && (queue_record[next_bank*28 + 10 +: 3] == 3'd0);
+
   always_comb begin
     for (int slot = 0; slot < 4; slot++) begin
       logic [2:0] below;
       logic [7:0] select;
-      next_sets[slot] = referenced[next_bank*256 + (next_word*4 + slot)*8 +: 8];
+      if (next_uniform) begin
+        next_sets[slot] = 8'd1;
+      end else begin
+        next_sets[slot] = referenced[next_bank*256 + (next_word*4 + slot)*8 +: 8];
+      end
       below = '0;
       for (int fragment = 0; fragment < 8; fragment++) begin
         select[fragment] = next_sets[slot][fragment] && (below == next_plane);
