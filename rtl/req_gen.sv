@@ -1,12 +1,14 @@
 // Run table and fabric requests
 //
-// Runs from the dispatcher wait in a table of four until their last write
-// response. For each run we read its metadata beat a round trip ahead, plan
-// the tiles from it, request the data span in pieces of up to 32 beats
-// against source ring credits, and hand tile records to the decoder. A run
-// whose span exceeds 192 words first fetches every tile's mask alone. On the
-// write side, each granted tile adds to its run's destination span, which is
-// written in pieces of up to 32 beats, followed by the metadata beat.
+// Runs from the dispatcher wait in a table of four until they are planned,
+// their tiles handed to the decoder and their metadata beat requested, and
+// then in a queue of four until their last write response. For each run we
+// read its metadata beat a round trip ahead, plan the tiles from it, request
+// the data span in pieces of up to 32 beats against source ring credits, and
+// hand tile records to the decoder. A run whose span exceeds 192 words first
+// fetches every tile's mask alone. On the write side, each granted tile adds
+// to its run's destination span, which is written in pieces of up to 32
+// beats, followed by the metadata beat.
 
 module req_gen (
   input  logic         clk,
@@ -82,15 +84,36 @@ module req_gen (
   logic [1:0]  meta_run;
   logic [1:0]  plan_run;
   logic [1:0]  write_run;
-  logic [1:0]  done_run;
   logic [2:0]  held;
   logic [2:0]  waiting;
   logic        meta_issue;
   logic        finish;
+  logic        finish_plan;
+  logic        meta_write_load;
+  logic        last_record;
+  logic [2:0]  answering;
 
   always_ff @(posedge clk) begin
     if (run_taken) begin
       runs[alloc_run] <= run_word;
+    end
+  end
+
+  // A run keeps its row until its plan is finished, its last tile record
+  // is taken and its metadata beat is requested, and each of the three
+  // passes the rows in order. Write responses are then counted in a queue of
+  // their own, so a run waiting for them does not hold a row.
+  logic [2:0] unplanned;
+  logic [2:0] unrecorded;
+  logic [2:0] unwritten;
+
+  always_comb begin
+    held = unplanned;
+    if (unrecorded > held) begin
+      held = unrecorded;
+    end
+    if (unwritten > held) begin
+      held = unwritten;
     end
   end
 
@@ -104,7 +127,9 @@ module req_gen (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       alloc_run <= '0;
-      held <= '0;
+      unplanned <= '0;
+      unrecorded <= '0;
+      unwritten <= '0;
       waiting <= '0;
       run_ready <= 1'b0;
       idle <= 1'b0;
@@ -112,10 +137,12 @@ module req_gen (
       if (run_taken) begin
         alloc_run <= alloc_run + 2'd1;
       end
-      held <= held + 3'(run_taken) - 3'(finish);
+      unplanned <= unplanned + 3'(run_taken) - 3'(finish_plan);
+      unrecorded <= unrecorded + 3'(run_taken) - 3'(last_record);
+      unwritten <= unwritten + 3'(run_taken) - 3'(meta_write_load);
       waiting <= waiting + 3'(run_taken) - 3'(meta_issue);
       run_ready <= (waiting_bound < 3'd2) && (held_bound < 3'd4);
-      idle <= (held == 3'd0) && !run_taken;
+      idle <= (held == 3'd0) && (answering == 3'd0) && !run_taken;
     end
   end
 
@@ -193,7 +220,6 @@ module req_gen (
   logic [8:0]  span_total;
   logic        requests_done;
   logic        records_done;
-  logic        finish_plan;
 
   assign plan_word = runs[plan_run];
   assign capture = !planning && meta_valid;
@@ -297,26 +323,21 @@ module req_gen (
   assign piece_limit = (ring_free < 8'd32) ? {1'b0, ring_free} : 9'd32;
   assign data_length = (span_left > piece_limit) ? 5'(piece_limit - 9'd1) : 5'(span_left - 9'd1);
 
-  // The next request's address is summed a cycle ahead from registered
-  // offsets, for the kind of request that the registered state picks, and no
-  // request is loaded in the cycle after anything it depends on moved.
-  logic [31:0] read_base;
-  logic [24:0] read_offset;
+  // The next request's address is registered a cycle ahead, for the kind of
+  // request that the registered state picks, and both sums are formed before
+  // the choice. No request is loaded in the cycle after anything it depends
+  // on moved.
+  logic [24:0] plan_offset;
+  logic [43:0] meta_sum;
+  logic [43:0] plan_sum;
 
   assign meta_due = (waiting != 3'd0) && (metas_ahead < 2'd2);
-
-  always_comb begin
-    if (meta_due) begin
-      read_base = src_base(runs[meta_run]);
-      read_offset = {7'b0, group_index(runs[meta_run])};
-    end else begin
-      read_base = src_base(plan_word);
-      read_offset = read_phase ? data_offset : {1'b0, tile_offset[read_tile]};
-    end
-  end
+  assign plan_offset = read_phase ? data_offset : {1'b0, tile_offset[read_tile]};
+  assign meta_sum = {src_base(runs[meta_run]), 12'b0} + {26'b0, group_index(runs[meta_run])};
+  assign plan_sum = {src_base(plan_word), 12'b0} + {19'b0, plan_offset};
 
   always_ff @(posedge clk) begin
-    read_address <= {read_base, 12'b0} + {19'b0, read_offset};
+    read_address <= meta_due ? meta_sum : plan_sum;
   end
 
   assign meta_load = !rq_valid && !read_settling && kind_space && meta_due;
@@ -507,6 +528,7 @@ module req_gen (
   end
 
   assign record_valid = (record_count != 4'd0);
+  assign last_record = record_valid && record_ready && record_head_word[19] && record_head_word[17];
   assign record_head_word = records[record_head];
   assign record_formats[0] = runs[record_head_word[14:13]][68:64];
   assign record_formats[1] = runs[record_head_word[14:13]][73:69];
@@ -546,10 +568,7 @@ module req_gen (
   logic        segment_now;
   logic        offset_moved;
   logic [3:0]  write_requests;
-  logic [3:0]  request_count [4];
-  logic [3:0]  written;
   logic        piece_load;
-  logic        meta_write_load;
   logic [4:0]  piece_length;
   logic [97:0] write_word;
 
@@ -561,7 +580,7 @@ module req_gen (
   assign grant_pop = grant_valid && !write_complete;
   assign piece_load = !wq_valid && !offset_moved && (pending != 9'd0)
                       && ((pending >= 9'd32) || write_complete || split);
-  assign meta_write_load = !wq_valid && !offset_moved && write_complete && (pending == 9'd0);
+  assign meta_write_load = !wq_valid && !offset_moved && write_complete && (pending == 9'd0) && (answering != 3'd4);
   assign crossed = write_open && linear_end[24];
   assign piece_closes = piece_load && (piece_end == committed);
   assign segment_now = grant_pop && crossed && ((requested == committed) || piece_closes);
@@ -576,18 +595,19 @@ module req_gen (
     end
   end
 
-  // The next request's address is summed a cycle ahead, out of the path
+  // The next request's address is registered a cycle ahead, out of the path
   // that decides the piece, for the metadata beat once every piece is out. A
   // piece waits one cycle after its offset has moved, and the last piece's
   // offset step keeps the metadata beat back for a cycle as well.
   logic [43:0] write_address;
-  logic [24:0] write_address_offset;
+  logic [43:0] piece_sum;
+  logic [43:0] meta_write_sum;
 
-  assign write_address_offset = (write_complete && (pending == 9'd0)) ? {7'b0, group_index(write_word)}
-                                                                     : write_offset;
+  assign piece_sum = {dst_base(write_word), 12'b0} + {19'b0, write_offset};
+  assign meta_write_sum = {dst_base(write_word), 12'b0} + {26'b0, group_index(write_word)};
 
   always_ff @(posedge clk) begin
-    write_address <= {dst_base(write_word), 12'b0} + {19'b0, write_address_offset};
+    write_address <= (write_complete && (pending == 9'd0)) ? meta_write_sum : piece_sum;
   end
 
   always_ff @(posedge clk) begin
@@ -610,7 +630,6 @@ module req_gen (
       requested <= '0;
       write_requests <= '0;
       write_run <= '0;
-      written <= '0;
     end else begin
       if (grant_pop) begin
         write_open <= 1'b1;
@@ -635,10 +654,6 @@ module req_gen (
         requested <= '0;
         write_requests <= '0;
         write_run <= write_run + 2'd1;
-        written[write_run] <= 1'b1;
-      end
-      if (finish) begin
-        written[done_run] <= 1'b0;
       end
     end
   end
@@ -698,31 +713,44 @@ module req_gen (
     end
   end
 
+  // Runs waiting for their write responses, oldest first
+  logic [3:0] request_count [4];
+  logic [1:0] answer_tag [4];
+  logic [1:0] answer_head;
+  logic [1:0] answer_tail;
+
   always_ff @(posedge clk) begin
     if (meta_write_load) begin
-      request_count[write_run] <= write_requests + 4'd1;
+      request_count[answer_tail] <= write_requests + 4'd1;
+      answer_tag[answer_tail] <= write_word[97:96];
     end
   end
 
-  // Write responses, counted against the oldest written run
+  // Write responses, counted against the oldest answering run
   logic [5:0] responses;
   logic [5:0] responses_now;
 
   assign responses_now = responses + 6'(response);
-  assign finish = written[done_run] && (responses_now >= 6'(request_count[done_run]));
+  assign finish = (answering != 3'd0) && (responses_now >= 6'(request_count[answer_head]));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       responses <= '0;
-      done_run <= '0;
+      answer_head <= '0;
+      answer_tail <= '0;
+      answering <= '0;
       run_done <= 1'b0;
       run_done_tag <= '0;
     end else begin
-      responses <= finish ? responses_now - 6'(request_count[done_run]) : responses_now;
+      responses <= finish ? responses_now - 6'(request_count[answer_head]) : responses_now;
+      answering <= answering + 3'(meta_write_load) - 3'(finish);
+      if (meta_write_load) begin
+        answer_tail <= answer_tail + 2'd1;
+      end
       run_done <= finish;
       if (finish) begin
-        done_run <= done_run + 2'd1;
-        run_done_tag <= runs[done_run][97:96];
+        answer_head <= answer_head + 2'd1;
+        run_done_tag <= answer_tag[answer_head];
       end
     end
   end
