@@ -323,10 +323,12 @@ module frag_remap #(
 
   // Tiles to convert, one for each bank
   always_ff @(posedge clk) begin
-    if (decoded_valid && decoded_record[27]) begin
-      queue_record[write_bank*28 +: 28] <= decoded_record;
-      queue_count[write_bank*3 +: 3] <= decoded_count;
-      queue_size[write_bank*7 +: 7] <= decoded_size;
+    for (int bank = 0; bank < 2; bank++) begin
+      if (decoded_valid && decoded_record[27] && (write_bank == 1'(bank))) begin
+        queue_record[bank*28 +: 28] <= decoded_record;
+        queue_count[bank*3 +: 3] <= decoded_count;
+        queue_size[bank*7 +: 7] <= decoded_size;
+      end
     end
   end
 

@@ -16,8 +16,10 @@ module meta_enc (
 
   // Code 0, reserved bits 0
   always_ff @(posedge clk) begin
-    if (tile_start) begin
-      beat_data[32*tile_index +: 32] <= {5'b0, tile_count, tile_base};
+    for (int index = 0; index < 4; index++) begin
+      if (tile_start && (tile_index == 2'(index))) begin
+        beat_data[32*index +: 32] <= {5'b0, tile_count, tile_base};
+      end
     end
   end
 
