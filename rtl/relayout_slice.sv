@@ -7,8 +7,9 @@
 // once the allocator has granted their bases.
 
 module relayout_slice #(
-  // 2, 4 or 8; it must divide the 32 pixels of a tile
-  parameter int PIXELS_PER_CYCLE = 4
+  // 2, 4 or 8; it must divide the 32 pixels of a tile. Set to 2 from the
+  // first synthesis, which came nearest the planned slice size at 2.
+  parameter int PIXELS_PER_CYCLE = 2
 ) (
   input  logic         clk,
   input  logic         rst_n,
