@@ -1,4 +1,4 @@
-# Channels open to buffers once the cells are legal
+# Channels open to buffers after global placement
 
 set block [ord::get_db_block]
 set opened 0
@@ -7,5 +7,3 @@ foreach blockage [$block getBlockages] {
   incr opened
 }
 puts "Engine channels: $opened placement blockages removed"
-
-source $::env(REPO)/flow/scripts/place_repair.tcl

@@ -12,11 +12,12 @@ export SKIP_REPORT_METRICS = 1
 export POST_GLOBAL_PLACE_TCL = $(REPO)/flow/scripts/connect_supplies.tcl
 export POST_RESIZE_TCL = $(REPO)/flow/scripts/connect_supplies.tcl
 
-# The channels' blockages hold through detailed placement, which moves
-# the logic that global placement spread over them back to the band and
-# the column, and are removed before setup repair. The longest paths
-# (fab_coll's lane FIFO to its pin registers) are set by the RTL, and repair
-# kept the same worst slack from its 150th to its 600th iteration on them.
-export POST_DETAIL_PLACE_TCL = $(REPO)/flow/engine/open_channels.tcl
+# The channels' blockages hold through global placement only. Held through
+# detailed placement, they left 1,868 cells of fab_coll and the allocator
+# that global placement had spread over them without a legal site within
+# reach (DPL-0034). The longest paths (fab_coll's lane FIFO to its pin
+# registers) are set by the RTL, and repair kept the same worst slack from
+# its 150th to its 600th iteration on them.
+export PRE_RESIZE_TCL = $(REPO)/flow/engine/open_channels.tcl
+export POST_DETAIL_PLACE_TCL = $(REPO)/flow/scripts/place_repair.tcl
 export PLACE_REPAIR_ITERATIONS = 300
-export REPO

@@ -147,8 +147,14 @@ foreach net_name {VDD VSS} {
     report_check grid_$net_name 0 "no net $net_name"
     continue
   }
+  # The engine's grid has no pins: the chip's bumps feed its M9 straps, as
+  # the sign-off configuration's sources give them.
+  set net_options $grid_options
+  if {[llength [[$block findNet $net_name] getBTerms]] == 0} {
+    lappend net_options -dont_require_terminals
+  }
   utl::redirectStringBegin
-  set grid_failed [catch {check_power_grid -net $net_name {*}$grid_options} grid_result]
+  set grid_failed [catch {check_power_grid -net $net_name {*}$net_options} grid_result]
   set messages [tool_messages [utl::redirectStringEnd]]
   report_check grid_$net_name [expr {!$grid_failed && $grid_result == 1 && [llength $messages] == 0}] \
     "check_power_grid gave $grid_result, [llength $messages] messages [join [lrange $messages 0 2] { | }]"

@@ -14,7 +14,7 @@ proc layout_image {} {
   gui::set_display_controls "Shape Types/*" visible true
   gui::set_display_controls "Misc/Instances/Blockages" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
-  save_image -resolution [expr {$height / 1200.0}] $::env(IMAGE_FILE)
+  save_image -resolution [expr {$height / 2000.0}] $::env(IMAGE_FILE)
 }
 
 gui::show "layout_image" false
