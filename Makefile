@@ -39,6 +39,7 @@ help:
 	@echo "  make LEVEL-image     PNG of the placed layout"
 	@echo "  make slice-views     abstract LEF and Liberty of the placed slice"
 	@echo "  make ci-slice        slice through global placement with its checks"
+	@echo "  make check           CI: tests, function sign-off, slice CI, early sign-off of both levels"
 
 # Platform copy
 # The kit stays read-only. The copy links every file, extends setRC.tcl by
@@ -169,6 +170,16 @@ slice-image engine-image: %-image:
 .PHONY: ci-slice
 ci-slice:
 	flow/ci_slice.sh
+
+# CI, stopping at the first failure
+.PHONY: check
+check:
+	python3 -m pytest -q tests/
+	signoff run signoff/engine.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci-engine-function
+	flow/ci_slice.sh
+	signoff run signoff/slice.toml --early build/slice/3_3_place_gp.odb --out build/signoff/ci-slice-early
+	$(MAKE) --no-print-directory engine-synth
+	signoff run signoff/engine.toml --early build/engine/1_2_yosys.v --out build/signoff/ci-engine-early
 
 .PHONY: clean-flow
 clean-flow:
