@@ -2,10 +2,10 @@
 //
 // Write requests take the same path as read requests in fab_dist: a holding
 // register for each slice and a round-robin arbiter into the pin registers.
-// Each write lane has a four-entry skid FIFO in front of its pin register,
-// and every entry that moves to the pin is returned to the slice as a credit,
-// so a lane runs at one beat a cycle while fab_wr_ready is high and loses no
-// beat when it drops.
+// Each write lane has a four-entry skid FIFO in front of its pin registers,
+// and every entry that moves to the pins is returned to the slice as a
+// credit, so a lane runs at one beat a cycle while fab_wr_ready is high and
+// loses no beat when it drops. The FIFO is built in quarters along the edge.
 
 module fab_coll (
   input  logic              clk,
@@ -152,77 +152,106 @@ module fab_coll (
   end
 
   // write lanes
+  // A lane's bytes are spread over the sixteen pin groups of the edge, so
+  // the FIFO is cut into quarters of four groups each. Every quarter keeps
+  // its own pointers beside its entries and pin registers, and only wr_valid
+  // and pop run along the edge. The level, the valid and the credit stay in
+  // the middle with the handshake pins.
   for (genvar s = 0; s < 8; s++) begin : g_lane
-    logic [3:0][143:0] entries;
-    logic [3:0]        entry_clk;
-    logic [1:0]        write_ptr;
-    logic [1:0]        read_ptr;
-    logic [2:0]        level;
-    logic              pending;
-    logic              pop;
-    logic              pin_clk_lane;
-    logic [143:0]      pin_beat;
-    logic              pin_valid;
-    logic              credit;
-
-    // Beats come straight from the slice into the FIFO, which keeps the
-    // credit loop at four cycles for the four entries.
-    for (genvar e = 0; e < 4; e++) begin : g_entry
-      clock_gate u_clock_gate (
-        .clk         (clk),
-        .enable      (wr_valid[s] & (write_ptr == 2'(e))),
-        .test_enable (scan_en),
-        .gated_clk   (entry_clk[e])
-      );
-
-      logic [143:0] beat;
-
-      always_ff @(posedge entry_clk[e]) begin
-        beat <= {wr_strb[s], wr_data[s]};
-      end
-
-      assign entries[e] = beat;
-    end
+    logic [2:0] level;
+    logic       pending;
+    logic       pop;
+    logic       pin_valid;
+    logic       credit;
 
     assign pending = (level != 3'd0);
     assign pop = pending & (~pin_valid | fab_wr_ready[s]);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        write_ptr <= 2'd0;
-        read_ptr <= 2'd0;
         level <= 3'd0;
         credit <= 1'b0;
         pin_valid <= 1'b0;
       end else begin
-        if (wr_valid[s]) begin
-          write_ptr <= write_ptr + 2'd1;
-        end
-        if (pop) begin
-          read_ptr <= read_ptr + 2'd1;
-        end
         level <= level + 3'(wr_valid[s]) - 3'(pop);
         credit <= pop;
         pin_valid <= (pending | (pin_valid & ~fab_wr_ready[s])) & ~port_block_next;
       end
     end
 
-    // lane pin register
-    clock_gate u_clock_gate_pin (
-      .clk         (clk),
-      .enable      (pop),
-      .test_enable (scan_en),
-      .gated_clk   (pin_clk_lane)
-    );
-
-    always_ff @(posedge pin_clk_lane) begin
-      pin_beat <= entries[read_ptr];
-    end
-
     assign wr_credit[s] = credit;
     assign fab_wr_valid[s] = pin_valid;
-    assign fab_wr_data[128*s +: 128] = pin_beat[127:0];
-    assign fab_wr_strb[16*s +: 16] = pin_beat[143:128];
+
+    for (genvar q = 0; q < 4; q++) begin : g_quarter
+      logic [2:0]       write_ptr;
+      logic [2:0]       read_ptr;
+      logic             full;
+      logic [35:0]      lane_bits;
+      logic [3:0][35:0] entries;
+      logic [3:0]       entry_clk;
+      logic             pin_clk_quarter;
+      logic [35:0]      pin_bits;
+
+      // The pointer copies are kept apart in synthesis, since merged they
+      // would pull the quarters back together. The wrap bit tells a full FIFO
+      // from an empty one.
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          write_ptr <= 3'd0;
+          read_ptr <= 3'd0;
+        end else begin
+          if (wr_valid[s]) begin
+            write_ptr <= write_ptr + 3'd1;
+          end
+          if (pop) begin
+            read_ptr <= read_ptr + 3'd1;
+          end
+        end
+      end
+
+      assign full = (write_ptr[1:0] == read_ptr[1:0]) & (write_ptr[2] != read_ptr[2]);
+
+      // bytes 4q to 4q+3 with their strobes
+      for (genvar j = 0; j < 4; j++) begin : g_byte
+        assign lane_bits[9*j +: 9] = {wr_strb[s][4*q + j], wr_data[s][32*q + 8*j +: 8]};
+        assign fab_wr_data[128*s + 32*q + 8*j +: 8] = pin_bits[9*j +: 8];
+        assign fab_wr_strb[16*s + 4*q + j] = pin_bits[9*j + 8];
+      end
+
+      // The free entry under the write pointer loads the lane in every cycle,
+      // and the pointer moves on only for a beat. This keeps wr_valid, which
+      // comes from the slice, off the clock gate enables. The FIFO is full
+      // only while the slice holds no credit, so no beat can arrive then.
+      for (genvar e = 0; e < 4; e++) begin : g_entry
+        clock_gate u_clock_gate (
+          .clk         (clk),
+          .enable      ((write_ptr[1:0] == 2'(e)) & ~full),
+          .test_enable (scan_en),
+          .gated_clk   (entry_clk[e])
+        );
+
+        logic [35:0] beat;
+
+        always_ff @(posedge entry_clk[e]) begin
+          beat <= lane_bits;
+        end
+
+        assign entries[e] = beat;
+      end
+
+      // pin registers of the quarter
+      clock_gate u_clock_gate_pin (
+        .clk         (clk),
+        .enable      (pop),
+        .test_enable (scan_en),
+        .gated_clk   (pin_clk_quarter)
+      );
+
+      always_ff @(posedge pin_clk_quarter) begin
+        pin_bits <= entries[read_ptr[1:0]];
+      end
+    end
   end
 
   // write responses
