@@ -243,3 +243,51 @@ fabric returns the first beat of a read 64 cycles after the request and then
 one beat a cycle on each lane, and its sustained workload prints tile_cycles,
 the mean cycles between tile completions in one slice, which must be at most
 40.
+
+Floorplan
+---------
+
+Storage sets the slice's size. The slice's outline is derived from its
+synthesized area with every flop counted at the size of the scan flop SDFHx1,
+the four SRAMs (1,124 um2) added and the sum divided by the utilization of
+53%. For the RTL at PIXELS_PER_CYCLE = 2 (commit da37fa7) that is 5,594 um2
+of cells and 7,016 flops, a core of 12,674 um2 and a slice of 98.5 x 131.2
+um, against the plan's 80 x 108 um for about 4,000 flops.
+
+The slice's shape follows from the engine, which is a 3:2 rectangle holding
+two rows of four slices beside a 10 um west column and above a 15 um south
+band, with 10 um channels and 1.08 um margins. With a slice die of width w
+and height h this asks for
+
+    2 x 1.08 + 10 + 4 w + 3 x 10 = 1.5 (2 x 1.08 + 15 + 2 h + 10)
+
+together with w h = the slice's area, which gives an engine of about 436 x 290
+um for the slice above. The channels hold only repeaters and clock buffers, so
+the widest that a signal must cross between a slice and the band is one
+channel.
+
+In the slice, the source SRAMs stand on the west edge, mirrored so that their
+pins face east, and the destination SRAMs on the east edge with their pins
+facing west. Data flows from the lane pins at the south-west corner through
+the logic to the south-east corner, and every slice pin is on the south edge
+on M5. The slice uses M1 to M5. The engine uses M1 to M7 for signals, and M8
+and M9 carry only power.
+
+The south edge of the engine holds the fabric pins in the hub's order, which
+spreads each lane's 256 data bits over the whole edge. The longest path from
+an edge register to a slice pin is therefore about 650 um, which gets a full
+cycle. The slice's port budget is derived from it: 550 ps of the 909 ps
+period are outside the slice and 359 ps inside (constraints of the slice).
+
+Clocking
+--------
+
+clk (909 ps) and axil_clk (1,818 ps, divided by two outside the engine) are
+related, and paths between them are timed at 909 ps with no synchronizer.
+Each slice has its own clock tree from its clk pin, and the engine's tree
+drives the eight slice clk pins and the top's registers, balanced against the
+slice's insertion delay as its Liberty gives it. The planned figures are
+210 ps of insertion and 25 ps of skew in a slice and 410 ps and 50 ps flat
+over the engine. Setup uncertainty is 27 ps and hold uncertainty 8 ps in both
+modes, with 5% on-chip variation. In the shift mode both clocks run at
+100 MHz and scan_en is held at 1.
