@@ -118,6 +118,7 @@ module dispatcher (
   logic [1:0]  oldest_tag;
   logic [2:0]  rotation;
   logic [7:0]  run_ready_q;
+  logic [7:0]  run_ready_qq;
   logic [2:0]  group_room;
   logic [1:0]  run_count;
   logic [1:0]  run_last;
@@ -146,9 +147,14 @@ module dispatcher (
   assign run_count = run_final ? split_remaining[1:0] : group_room[1:0];
   assign run_last = split_tile[1:0] + run_count - 2'd1;
 
-  // Runs follow the rotation, and the next run to a slice comes at least
-  // eight runs later, so the sampled run_ready of that slice is current.
-  assign issue = split_active & run_ready_q[rotation] & alloc_room;
+  // A run reaches its slice through our register and one beside the slice,
+  // four cycles after the run_ready sample it was issued on. A slice with one
+  // run waiting may toggle run_ready in every cycle, since it counts a
+  // transfer that could be under way, and the sample is taken an even number
+  // of cycles ahead to stay in step with it. Runs follow the rotation, and
+  // the next run to a slice comes at least eight runs later, so the sample
+  // of that slice is current.
+  assign issue = split_active & run_ready_qq[rotation] & alloc_room;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -158,8 +164,10 @@ module dispatcher (
       split_remaining <= 16'd0;
       rotation <= 3'd0;
       run_ready_q <= 8'd0;
+      run_ready_qq <= 8'd0;
     end else begin
       run_ready_q <= run_ready;
+      run_ready_qq <= run_ready_q;
       if (take) begin
         split_active <= 1'b1;
         split_first <= 1'b1;

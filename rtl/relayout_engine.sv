@@ -77,13 +77,6 @@ module relayout_engine (
     .port_block_next ()
   );
 
-  // The slices take the core logic reset through one more register each.
-  logic [7:0] slice_rst_n;
-
-  always_ff @(posedge clk) begin
-    slice_rst_n <= {8{core_rst_n}};
-  end
-
   // register access
   logic        access_req;
   logic        access_write;
@@ -179,9 +172,9 @@ module relayout_engine (
     .level      (queue_level)
   );
 
-  logic [7:0]       slice_run_valid;
-  logic [7:0]       slice_run_ready;
+  logic [7:0]       run_valid;
   logic [97:0]      run_data;
+  logic [7:0]       slice_run_ready;
   logic [7:0]       slice_run_done;
   logic [7:0][1:0]  slice_run_done_tag;
   logic             alloc_room;
@@ -202,7 +195,7 @@ module relayout_engine (
     .head_data           (head_data),
     .pop                 (head_pop),
     .run_ready           (slice_run_ready),
-    .run_valid           (slice_run_valid),
+    .run_valid           (run_valid),
     .run_data            (run_data),
     .run_done            (slice_run_done),
     .run_done_tag        (slice_run_done_tag),
@@ -222,7 +215,7 @@ module relayout_engine (
   // destination offsets
   logic [7:0]      slice_size_valid;
   logic [7:0][6:0] slice_size_words;
-  logic [7:0]      slice_base_valid;
+  logic [7:0]      base_valid;
   logic [23:0]     base_offset;
 
   allocator u_allocator (
@@ -238,7 +231,7 @@ module relayout_engine (
     .start_page    (alloc_start_page),
     .size_valid    (slice_size_valid),
     .size_words    (slice_size_words),
-    .base_valid    (slice_base_valid),
+    .base_valid    (base_valid),
     .base_offset   (base_offset),
     .dst_offset    (dst_offset)
   );
@@ -309,6 +302,50 @@ module relayout_engine (
     .fab_wb_valid    (fab_wb_valid)
   );
 
+  // registers beside the slices
+  // Every slice takes its reset, its run word and its base through a register
+  // of its own, placed on the way to it, because the far slices are more than
+  // 400 um from the column. The copies are kept apart in synthesis, which
+  // would otherwise merge them into one. The run and the base arrive a cycle
+  // later for it, which the dispatcher allows for in its run_ready sample.
+  logic [7:0]       slice_rst_n;
+  logic [7:0]       slice_run_valid;
+  logic [7:0][97:0] slice_run_data;
+  logic [7:0]       slice_base_valid;
+  logic [7:0][23:0] slice_base_offset;
+
+  for (genvar s = 0; s < 8; s++) begin : g_slice_port
+    logic        reset_n;
+    logic        run_word_valid;
+    logic [97:0] run_word;
+    logic        base_word_valid;
+    logic [23:0] base_word;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      reset_n <= core_rst_n;
+      run_word <= run_data;
+      base_word <= base_offset;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!core_rst_n) begin
+        run_word_valid <= 1'b0;
+        base_word_valid <= 1'b0;
+      end else begin
+        run_word_valid <= run_valid[s];
+        base_word_valid <= base_valid[s];
+      end
+    end
+
+    assign slice_rst_n[s] = reset_n;
+    assign slice_run_valid[s] = run_word_valid;
+    assign slice_run_data[s] = run_word;
+    assign slice_base_valid[s] = base_word_valid;
+    assign slice_base_offset[s] = base_word;
+  end
+
   // slices
 
   relayout_slice u_slice0 (
@@ -319,13 +356,13 @@ module relayout_engine (
     .scan_out      (scan_out[7:0]),
     .run_valid     (slice_run_valid[0]),
     .run_ready     (slice_run_ready[0]),
-    .run_data      (run_data),
+    .run_data      (slice_run_data[0]),
     .run_done      (slice_run_done[0]),
     .run_done_tag  (slice_run_done_tag[0]),
     .size_valid    (slice_size_valid[0]),
     .size_words    (slice_size_words[0]),
     .base_valid    (slice_base_valid[0]),
-    .base_offset   (base_offset),
+    .base_offset   (slice_base_offset[0]),
     .rq_valid      (slice_rq_valid[0]),
     .rq_ready      (slice_rq_ready[0]),
     .rq_addr       (slice_rq_addr[0]),
@@ -355,13 +392,13 @@ module relayout_engine (
     .scan_out      (scan_out[15:8]),
     .run_valid     (slice_run_valid[1]),
     .run_ready     (slice_run_ready[1]),
-    .run_data      (run_data),
+    .run_data      (slice_run_data[1]),
     .run_done      (slice_run_done[1]),
     .run_done_tag  (slice_run_done_tag[1]),
     .size_valid    (slice_size_valid[1]),
     .size_words    (slice_size_words[1]),
     .base_valid    (slice_base_valid[1]),
-    .base_offset   (base_offset),
+    .base_offset   (slice_base_offset[1]),
     .rq_valid      (slice_rq_valid[1]),
     .rq_ready      (slice_rq_ready[1]),
     .rq_addr       (slice_rq_addr[1]),
@@ -391,13 +428,13 @@ module relayout_engine (
     .scan_out      (scan_out[23:16]),
     .run_valid     (slice_run_valid[2]),
     .run_ready     (slice_run_ready[2]),
-    .run_data      (run_data),
+    .run_data      (slice_run_data[2]),
     .run_done      (slice_run_done[2]),
     .run_done_tag  (slice_run_done_tag[2]),
     .size_valid    (slice_size_valid[2]),
     .size_words    (slice_size_words[2]),
     .base_valid    (slice_base_valid[2]),
-    .base_offset   (base_offset),
+    .base_offset   (slice_base_offset[2]),
     .rq_valid      (slice_rq_valid[2]),
     .rq_ready      (slice_rq_ready[2]),
     .rq_addr       (slice_rq_addr[2]),
@@ -427,13 +464,13 @@ module relayout_engine (
     .scan_out      (scan_out[31:24]),
     .run_valid     (slice_run_valid[3]),
     .run_ready     (slice_run_ready[3]),
-    .run_data      (run_data),
+    .run_data      (slice_run_data[3]),
     .run_done      (slice_run_done[3]),
     .run_done_tag  (slice_run_done_tag[3]),
     .size_valid    (slice_size_valid[3]),
     .size_words    (slice_size_words[3]),
     .base_valid    (slice_base_valid[3]),
-    .base_offset   (base_offset),
+    .base_offset   (slice_base_offset[3]),
     .rq_valid      (slice_rq_valid[3]),
     .rq_ready      (slice_rq_ready[3]),
     .rq_addr       (slice_rq_addr[3]),
@@ -463,13 +500,13 @@ module relayout_engine (
     .scan_out      (scan_out[39:32]),
     .run_valid     (slice_run_valid[4]),
     .run_ready     (slice_run_ready[4]),
-    .run_data      (run_data),
+    .run_data      (slice_run_data[4]),
     .run_done      (slice_run_done[4]),
     .run_done_tag  (slice_run_done_tag[4]),
     .size_valid    (slice_size_valid[4]),
     .size_words    (slice_size_words[4]),
     .base_valid    (slice_base_valid[4]),
-    .base_offset   (base_offset),
+    .base_offset   (slice_base_offset[4]),
     .rq_valid      (slice_rq_valid[4]),
     .rq_ready      (slice_rq_ready[4]),
     .rq_addr       (slice_rq_addr[4]),
@@ -499,13 +536,13 @@ module relayout_engine (
     .scan_out      (scan_out[47:40]),
     .run_valid     (slice_run_valid[5]),
     .run_ready     (slice_run_ready[5]),
-    .run_data      (run_data),
+    .run_data      (slice_run_data[5]),
     .run_done      (slice_run_done[5]),
     .run_done_tag  (slice_run_done_tag[5]),
     .size_valid    (slice_size_valid[5]),
     .size_words    (slice_size_words[5]),
     .base_valid    (slice_base_valid[5]),
-    .base_offset   (base_offset),
+    .base_offset   (slice_base_offset[5]),
     .rq_valid      (slice_rq_valid[5]),
     .rq_ready      (slice_rq_ready[5]),
     .rq_addr       (slice_rq_addr[5]),
@@ -535,13 +572,13 @@ module relayout_engine (
     .scan_out      (scan_out[55:48]),
     .run_valid     (slice_run_valid[6]),
     .run_ready     (slice_run_ready[6]),
-    .run_data      (run_data),
+    .run_data      (slice_run_data[6]),
     .run_done      (slice_run_done[6]),
     .run_done_tag  (slice_run_done_tag[6]),
     .size_valid    (slice_size_valid[6]),
     .size_words    (slice_size_words[6]),
     .base_valid    (slice_base_valid[6]),
-    .base_offset   (base_offset),
+    .base_offset   (slice_base_offset[6]),
     .rq_valid      (slice_rq_valid[6]),
     .rq_ready      (slice_rq_ready[6]),
     .rq_addr       (slice_rq_addr[6]),
@@ -571,13 +608,13 @@ module relayout_engine (
     .scan_out      (scan_out[63:56]),
     .run_valid     (slice_run_valid[7]),
     .run_ready     (slice_run_ready[7]),
-    .run_data      (run_data),
+    .run_data      (slice_run_data[7]),
     .run_done      (slice_run_done[7]),
     .run_done_tag  (slice_run_done_tag[7]),
     .size_valid    (slice_size_valid[7]),
     .size_words    (slice_size_words[7]),
     .base_valid    (slice_base_valid[7]),
-    .base_offset   (base_offset),
+    .base_offset   (slice_base_offset[7]),
     .rq_valid      (slice_rq_valid[7]),
     .rq_ready      (slice_rq_ready[7]),
     .rq_addr       (slice_rq_addr[7]),
