@@ -125,7 +125,10 @@ Second review
        engine moves about a third of the required rate.
      - A run whose source data exceeds 192 words is fetched in two passes:
        the masks alone first, so that all four sizes are reported, then the
-       data.
+       data. This removes the waiting between slices, but a slice still
+       converts such tiles at about half the lane rate, because a block needs
+       every plane of its tile in the source ring and the ring holds less
+       than two of them. That part is open.
      - Bench run large: sustained eight-fragment 8x tiles with the rate
        figures.
    * - S2
