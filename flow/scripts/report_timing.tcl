@@ -27,6 +27,26 @@ foreach scene $::env(CORNERS) {
   puts "Worst setup slack at $scene: [format %.1f [get_property $worst slack]] ps"
 }
 
+# Hold, with ideal clocks until the tree is built
+set worst [worst_path [find_timing_paths -path_delay min -scenes fast -group_path_count 1]]
+if {$worst eq ""} {
+  error "report_timing: no hold path at fast"
+}
+puts "Worst hold slack at fast: [format %.1f [get_property $worst slack]] ps"
+
+# Standard cells, without the macros
+set cell_count 0
+set cell_area 0.0
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    incr cell_count
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+}
+puts [format "Standard cells: %d, %.1f um2" $cell_count $cell_area]
+
 # scan_en fans out to every flop and clock gate, so its tree is reported
 # apart from the functional paths.
 set functional_inputs [delete_from_list [all_inputs -no_clocks] [get_ports scan_en]]
