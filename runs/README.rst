@@ -1,0 +1,75 @@
+Runs
+====
+
+Every run that decided something, at the slow corner unless noted. Until the
+clock tree is built, clocks are ideal and parasitics are estimated from
+placement, so hold is not judged and no run is routed (overflow and DRC
+count do not apply yet). Area is the standard cells' area, SRAMs and slices
+left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 9 9 10 10 10 10 9 17
+
+   * - run
+     - RTL
+     - stage
+     - WNS (ps)
+     - TNS (ps)
+     - fast WNS (ps)
+     - overflow, DRC
+     - cells
+     - area (um2), utilization
+   * - slice run 1
+     - 787c541
+     - placed
+     - -120.2
+     - -191,726
+     -
+     - not routed
+     - 53,619 synth
+     - 53.2% at floorplan
+   * - slice run 3
+     - faaeffb
+     - placed
+     - -0.7
+     - -0.7
+     -
+     - not routed
+     -
+     -
+   * - slice run 5
+     - 0583ee3
+     - placed
+     - +30.4
+     - 0
+     - +245
+     - not routed
+     - 51,272
+     - 51.9%
+   * - engine run 6
+     - 0583ee3
+     - placed
+     - -238.1
+     - -12,254
+     - -31.9
+     - not routed
+     - 41,288
+     - 89.5% with slices
+   * - slice da37fa7
+     - da37fa7
+     - placed
+     - +37.5
+     - 0
+     - +229.7
+     - not routed
+     - 38,547
+     - 52.4%
+
+Records:
+
+- first_synthesis.rst: cell and flop counts at the first synthesis, the
+  reduction of the slice's flops and the choice of PIXELS_PER_CYCLE.
+- slice_placement.rst: the slice's placement runs.
+- engine_placement.rst: the engine's placement runs.
+- bench.rst: the testbench, its figures and the mutant run.
