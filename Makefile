@@ -74,7 +74,7 @@ $(SLICE_RESULTS)/1_synth.odb: $(SLICE_RESULTS)/1_2_yosys.v constraints/relayout_
 	cp constraints/relayout_slice.sdc $(SLICE_RESULTS)/1_2_yosys.sdc
 	$(call orfs,slice,do-1_synth)
 
-$(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_RESULTS)/1_synth.odb flow/slice/floorplan.mk \
+$(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_RESULTS)/1_synth.odb flow/slice/floorplan.mk flow/plan.tcl \
 		flow/slice/outline.tcl flow/slice/macros.tcl flow/slice/pins.tcl \
 		flow/slice/pdn.tcl flow/scripts/scan_swap.tcl flow/scripts/pins.tcl
 	$(call orfs,slice,do-floorplan)
@@ -125,7 +125,7 @@ $(ENGINE_RESULTS)/1_synth.odb: $(ENGINE_RESULTS)/1_2_yosys.v $(SLICE_VIEW_FILES)
 	cp constraints/relayout_engine.sdc $(ENGINE_RESULTS)/1_2_yosys.sdc
 	$(call orfs,engine,do-1_synth)
 
-$(ENGINE_RESULTS)/2_floorplan.odb: $(ENGINE_RESULTS)/1_synth.odb $(HUB_PIN_ORDER) flow/engine/floorplan.mk \
+$(ENGINE_RESULTS)/2_floorplan.odb: $(ENGINE_RESULTS)/1_synth.odb $(HUB_PIN_ORDER) flow/engine/floorplan.mk flow/plan.tcl \
 		flow/engine/outline.tcl flow/engine/macros.tcl flow/engine/pins.tcl flow/engine/pdn.tcl \
 		flow/scripts/scan_swap.tcl flow/scripts/pins.tcl
 	$(call orfs,engine,do-floorplan)

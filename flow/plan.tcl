@@ -5,8 +5,8 @@ array set ::plan {
   slice_margin 0.54
   engine_aspect 1.5
   engine_margin 1.08
-  column 10.0
-  band 15.0
+  column 12.0
+  band 18.0
   channel 10.0
   slice_grid_x 0.432
   slice_grid_y 0.27
