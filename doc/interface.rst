@@ -310,7 +310,8 @@ ignored, both with OKAY. Writes honour axil_wstrb byte by byte.
      - RO
      - 0
      - Running destination offset (bits 23:0), in 16 B units: the end of the
-       last tile granted
+       last tile granted, or dst_start x 256 once a descriptor with
+       continue = 0 has reached the allocator
 
 DONE is set when a descriptor finishes, that is when all its data and
 metadata writes have been answered on fab_wb_valid. Descriptors finish in the

@@ -184,8 +184,8 @@ is 1. It checks each and drops an illegal one. It splits a descriptor into
 runs, one for each aligned group of four tile indices that the descriptor
 touches, so a descriptor that starts or ends inside a group gives a shorter
 first or last run. Runs go to the slices in rotation, continuing across
-descriptors, and the dispatcher waits for the next slice in rotation to have
-room. A slice holds two waiting runs. At most four descriptors are in flight.
+descriptors and starting at slice 0 after a core reset, and the dispatcher
+waits for the next slice in rotation to have room. A slice holds two waiting runs. At most four descriptors are in flight.
 The dispatcher tells the allocator which slice holds each run, in order.
 
 A slice reads a run's four metadata words in one beat, then the run's data,
