@@ -131,7 +131,9 @@ if {$level eq "slice"} {
     set upper [[lindex [dict get $rows [lindex $row_bottoms [expr {$index + 1}]]] 0] getBBox]
     set gap [um [expr {[$upper yMin] - [$lower yMax]}]]
     set widest [expr {max($widest, $gap)}]
-    lappend channels [list [$core xMin] [$lower yMax] [$core xMax] [$upper yMin] $gap]
+    # The column runs the core's full height, so the middle channel starts
+    # at the slices' west edge.
+    lappend channels [list [$lower xMin] [$lower yMax] [$core xMax] [$upper yMin] $gap]
   }
   report_check channels [expr {[llength $channels] == 7 && $widest <= 12.0}] \
     [format "%d channels, widest %.3f um, limit 12 um" [llength $channels] $widest]
