@@ -12,12 +12,15 @@ export SKIP_REPORT_METRICS = 1
 export POST_GLOBAL_PLACE_TCL = $(REPO)/flow/scripts/connect_supplies.tcl
 export POST_RESIZE_TCL = $(REPO)/flow/scripts/connect_supplies.tcl
 
-# The channels' blockages hold through global placement only. Held through
-# detailed placement, they left 1,868 cells of fab_coll and the allocator
-# that global placement had spread over them without a legal site within
-# reach (DPL-0034). The longest paths (fab_coll's lane FIFO to its pin
-# registers) are set by the RTL, and repair kept the same worst slack from
-# its 150th to its 600th iteration on them.
+# The channels' blockages hold through global placement. Before resizing,
+# the cells that global placement left over them are legalised into the band
+# and the column with the blockages still in place, and then the blockages
+# go, so that repair and the clock tree can put buffers in the channels.
+# Held through detailed placement instead, the blockages left 1,868 cells
+# without a legal site within the legaliser's default reach (DPL-0034).
 export PRE_RESIZE_TCL = $(REPO)/flow/engine/open_channels.tcl
 export POST_DETAIL_PLACE_TCL = $(REPO)/flow/scripts/place_repair.tcl
+
+# On the earlier RTL, setup repair kept the same worst slack from its 150th
+# to its 600th iteration on paths that the RTL sets.
 export PLACE_REPAIR_ITERATIONS = 300
