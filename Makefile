@@ -172,6 +172,9 @@ ci-slice:
 	flow/ci_slice.sh
 
 # CI, stopping at the first failure
+# The engine's early run needs no slice views. From a clean checkout it takes
+# each slice's ports from the RTL and leaves the paths through the slices
+# unjudged, which its report notes.
 .PHONY: check
 check:
 	python3 -m pytest -q tests/
