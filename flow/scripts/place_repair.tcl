@@ -13,6 +13,13 @@ if {[info exists ::env(PLACE_REPAIR_ITERATIONS)]} {
   repair_timing_helper -setup
 }
 detailed_placement
+
+# Legalising after repair moves cells off their wires' estimates. In the
+# engine that left wires of up to 570 ps of slew, one of them on its
+# second-worst setup path, so slew and load are repaired once more.
+estimate_parasitics -placement
+repair_design_helper
+detailed_placement
 optimize_mirroring
 estimate_parasitics -placement
 report_worst_slack -max
