@@ -157,6 +157,11 @@ slice-timing engine-timing: %-timing:
 	$(call orfs,$*,run,RUN_SCRIPT=$(CURDIR)/flow/scripts/report_timing.tcl \
 		RUN_LOG_NAME_STEM=timing_$(CHECK_STAGE) CHECK_STAGE=$(CHECK_STAGE))
 
+.PHONY: slice-margins engine-margins
+slice-margins engine-margins: %-margins:
+	$(call orfs,$*,run,RUN_SCRIPT=$(CURDIR)/flow/scripts/report_margins.tcl \
+		RUN_LOG_NAME_STEM=margins_$(CHECK_STAGE) CHECK_STAGE=$(CHECK_STAGE))
+
 .PHONY: slice-ci-check engine-ci-check
 slice-ci-check engine-ci-check: %-ci-check:
 	$(call orfs,$*,run,RUN_SCRIPT=$(CURDIR)/flow/scripts/ci_checks.tcl \
