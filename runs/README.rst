@@ -3,7 +3,7 @@ Runs
 
 Every run that decided something, at the slow corner unless noted. Until the
 clock tree is built, clocks are ideal and parasitics are estimated from
-placement, so hold is not judged and no run is routed (overflow and DRC
+placement, so hold is not judged (the fast column is setup) and no run is routed (overflow and DRC
 count do not apply yet). Area is the standard cells' area, SRAMs and slices
 left out.
 
@@ -65,6 +65,33 @@ left out.
      - not routed
      - 38,547
      - 52.4%
+   * - slice run 3 (band 18 um)
+     - da37fa7
+     - placed
+     - +51.3
+     - 0
+     - +227.7
+     - not routed
+     - 40,262 with taps
+     - 5,518.5, 52.4%
+   * - engine run 2
+     - e7184f6
+     - placed
+     - -47.4
+     - -174.4
+     - +111.3
+     - not routed
+     - 53,129
+     - 7,924.8, 87.8% with slices
+   * - engine run 3
+     - e7184f6
+     - placed
+     - -33.6
+     - -70.6
+     - +150.1
+     - not routed
+     - 53,150
+     - 7,929.2, 87.8% with slices
 
 Records:
 

@@ -41,7 +41,11 @@ on RTL da37fa7:
      - 59
      - 55
 
-The locked goal is tile_cycles of at most 40, and the workload gives 39.
+The same run in CI on RTL e7184f6, which adds a register stage for the run
+word and the base beside each slice, gave tile_cycles 40 (read and write 110
+and 111 B a cycle), small 66 and 93, and large 151 (59 and 55), with the same
+five survivors. The locked goal is tile_cycles of at most 40, so the
+workload now meets it with no margin.
 The large run is far from the lane rate (about 76 cycles a tile): a block
 needs every plane of its tile in the source ring, and the ring holds less
 than two 70-word tiles, so each tile waits for the end of the previous one
