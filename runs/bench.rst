@@ -60,8 +60,8 @@ on, the classes run failed on the design as Yosys reads it ("write beat on
 lane 1 to word 0x05001 enables bytes ffff, allowed fff0"), while the RTL
 passed. Two stores to a part-select at a variable position (the tile queue in
 frag_remap and the beat words in meta_enc) are written by Yosys as reads that
-start below bit 0, which Verilator simulates wrongly (its open issue 1027,
-"Partly out of range part-select gives wrong runtime result"). A gate-level
+start below bit 0, which Verilator simulates wrongly (an open Verilator
+issue, "Partly out of range part-select gives wrong runtime result"). A gate-level
 netlist of the same RTL simulates correctly, so the chip was not affected.
 Both stores now loop over their fixed positions (commit d70643f), and both
 readings pass all twelve runs.
