@@ -93,14 +93,18 @@ $(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/3_3_place_gp.odb flow/scripts/pla
 	$(call orfs,slice,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 
 $(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb flow/slice/cts.mk flow/clock_tree.mk flow/scripts/cts_wires.tcl \
-		flow/scripts/cts_repair.tcl flow/scripts/clock_balance.tcl
+		flow/scripts/cts_repair.tcl flow/scripts/clock_balance.tcl flow/scripts/clock_align.tcl flow/scripts/clock_trunk.tcl flow/scripts/scan_reorder.tcl
 	$(call orfs,slice,do-cts)
 
-$(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb flow/slice/route.mk
+$(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb flow/slice/route.mk flow/scripts/route_layers.tcl
 	$(call orfs,slice,do-5_1_grt)
 
+# Detailed routing's result depends on the thread count, so the count is
+# fixed here.
+SLICE_ROUTE_CORES := 8
+
 $(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb
-	$(call orfs,slice,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call orfs,slice,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,NUM_CORES=$(SLICE_ROUTE_CORES))
 
 $(SLICE_RESULTS)/6_final.odb: $(SLICE_RESULTS)/5_route.odb flow/scripts/unique_names.tcl
 	$(call orfs,slice,do-finish do-gds)
@@ -178,12 +182,13 @@ $(ENGINE_RESULTS)/3_place.odb: $(ENGINE_RESULTS)/3_3_place_gp.odb flow/scripts/p
 	$(call orfs,engine,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 
 $(ENGINE_RESULTS)/4_cts.odb: $(ENGINE_RESULTS)/3_place.odb flow/engine/cts.mk flow/clock_tree.mk flow/scripts/cts_wires.tcl \
-		flow/scripts/cts_repair.tcl flow/scripts/clock_balance.tcl
+		flow/scripts/cts_repair.tcl flow/scripts/clock_balance.tcl flow/scripts/clock_align.tcl flow/scripts/clock_trunk.tcl flow/scripts/scan_reorder.tcl
 	$(call orfs,engine,do-cts)
 
-# The engine routes on more threads than the other stages use. Detailed
-# routing's result depends on the thread count, so the count is fixed here.
-ENGINE_ROUTE_CORES := 10
+# The engine routes on more threads than the other stages use, and beside
+# the slice's eight they fill the machine's 15 cores. Detailed routing's
+# result depends on the thread count, so the count is fixed here.
+ENGINE_ROUTE_CORES := 7
 
 $(ENGINE_RESULTS)/5_1_grt.odb: $(ENGINE_RESULTS)/4_cts.odb flow/engine/route.mk
 	$(call orfs,engine,do-5_1_grt,NUM_CORES=$(ENGINE_ROUTE_CORES))

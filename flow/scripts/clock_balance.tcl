@@ -7,8 +7,16 @@
 # early gets buffers ahead of its driver, a round at a time, until it is
 # within half a buffer of the latest leaf of its clock in the built tree.
 
-set pad_cell BUFx12f_ASAP7_75t_L
+# CLOCK_PAD_QUANTILE sets each clock's target at that share of its leaves
+# ordered by arrival (1 takes the latest leaf), and CLOCK_PAD_MAX caps the
+# buffers that one leaf gets. The engine's tree builder delays its registers
+# to the slices' insertion through chains of up to 30 buffers, and leaves
+# them 620 to 850 ps late: padding every leaf up to the latest would take
+# thousands of buffers in a full south band.
+set pad_cell [expr {[info exists ::env(CLOCK_PAD_CELL)] ? $::env(CLOCK_PAD_CELL) : {BUFx12f_ASAP7_75t_L}}]
 set pad_rounds 4
+set pad_quantile [expr {[info exists ::env(CLOCK_PAD_QUANTILE)] ? $::env(CLOCK_PAD_QUANTILE) : 1.0}]
+set pad_max [expr {[info exists ::env(CLOCK_PAD_MAX)] ? $::env(CLOCK_PAD_MAX) : 1000}]
 set ::clock_pad_skip [expr {[info exists ::env(CLOCK_PAD_SKIP)] ? $::env(CLOCK_PAD_SKIP) : {}}]
 
 # Sinks by the net that clocks them, with their mean latest arrival
@@ -54,16 +62,20 @@ proc driver_input {net_name} {
 # Each clock's target stays at its latest leaf of the first round, and a
 # leaf gets a buffer only while it is more than half a buffer early.
 set padded 0
-set step 25.0
+set step [expr {[info exists ::env(CLOCK_PAD_STEP)] ? $::env(CLOCK_PAD_STEP) : 25.0}]
 estimate_parasitics -placement
 set means [leaf_arrivals]
-set targets [dict create]
+set by_clock [dict create]
 dict for {net_name mean} $means {
-  set clock $::leaf_clock($net_name)
-  if {![dict exists $targets $clock] || $mean > [dict get $targets $clock]} {
-    dict set targets $clock $mean
-  }
+  dict lappend by_clock $::leaf_clock($net_name) $mean
 }
+set targets [dict create]
+dict for {clock clock_means} $by_clock {
+  set clock_means [lsort -real $clock_means]
+  set index [expr {min([llength $clock_means] - 1, int(ceil($pad_quantile * [llength $clock_means])) - 1)}]
+  dict set targets $clock [lindex $clock_means [expr {max(0, $index)}]]
+}
+set pad_count [dict create]
 for {set round 0} {$round < $pad_rounds} {incr round} {
   puts "Clock leaves, round $round: [dict size $means] leaves from\
     [format %.1f [tcl::mathfunc::min {*}[dict values $means]]] to\
@@ -75,6 +87,8 @@ for {set round 0} {$round < $pad_rounds} {incr round} {
     if {$round > 0} {
       set buffers [expr {min($buffers, 1)}]
     }
+    set done [expr {[dict exists $pad_count $net_name] ? [dict get $pad_count $net_name] : 0}]
+    set buffers [expr {min($buffers, $pad_max - $done)}]
     if {$buffers <= 0} {
       continue
     }
@@ -86,6 +100,7 @@ for {set round 0} {$round < $pad_rounds} {incr round} {
         -buffer_name clock_pad_$padded -net_name clock_pad_net_$padded
       incr padded
       incr inserted
+      dict incr pad_count $net_name
     }
   }
   if {$inserted == 0} {

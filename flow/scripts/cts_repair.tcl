@@ -1,7 +1,16 @@
 # Timing repair on the built tree
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
+if {[info exists ::env(CLOCK_TRUNK_MASTER)]} {
+  set ::env(CLOCK_TRUNK_PHASE) build
+  source [file join [file dirname [info script]] clock_trunk.tcl]
+}
 source [file join [file dirname [info script]] clock_balance.tcl]
+if {[info exists ::env(CLOCK_TRUNK_MASTER)]} {
+  set ::env(CLOCK_TRUNK_PHASE) align
+  source [file join [file dirname [info script]] clock_trunk.tcl]
+}
+source [file join [file dirname [info script]] clock_align.tcl]
 detailed_placement
 global_connect
 if {[info exists ::env(SCAN_REORDER)] && $::env(SCAN_REORDER)} {

@@ -1,2 +1,8 @@
 # Clock wires on M5
 set_wire_rc -clock -layer M5
+
+# Hardened blocks' clock pins leave the net ahead of the tree builder
+if {[info exists ::env(CLOCK_TRUNK_MASTER)]} {
+  set ::env(CLOCK_TRUNK_PHASE) detach
+  source [file join [file dirname [info script]] clock_trunk.tcl]
+}

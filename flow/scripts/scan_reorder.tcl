@@ -11,7 +11,7 @@ set list_file $::env(RESULTS_DIR)/scan_chains.txt
 set chains [dict create]
 set ports [dict create]
 set header {}
-set stream [open $list_file]
+set stream [open $::env(RESULTS_DIR)/scan_chains_placed.txt]
 # Instance names keep their backslashes, so lines are split by pattern
 while {[gets $stream line] >= 0} {
   if {[regexp {^chain (\d+) \d+ (\S+)$} $line -> chain name]} {
@@ -25,7 +25,8 @@ while {[gets $stream line] >= 0} {
 close $stream
 
 # Whether a load leads through buffers to the scan_out buffer, which repair
-# may have moved behind buffers of its own
+# may have moved behind buffers of its own (in the engine, long-wire repeaters
+# from the last flop to the south edge, more than eight of them)
 proc leads_out {iterm target depth} {
   set inst [$iterm getInst]
   if {[$inst getName] eq $target} {
@@ -90,7 +91,7 @@ dict for {chain names} $chains {
   set last_net [[[$block findInst [lindex $names end]] findITerm QN] getNet]
   set out_buffer ""
   foreach iterm [$last_net getITerms] {
-    if {[$iterm isInputSignal] && [leads_out $iterm scan_out_buffer_$chain 8]} {
+    if {[$iterm isInputSignal] && [leads_out $iterm scan_out_buffer_$chain 64]} {
       set out_buffer $iterm
     }
   }

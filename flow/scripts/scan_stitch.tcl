@@ -189,6 +189,10 @@ foreach domain $domains {
   }
 }
 close $report
+# The clock tree step reorders the chains and writes scan_chains.txt again,
+# so it reads this copy of the placed order: the step then gives the same
+# result when it runs again on the same placement.
+file copy -force $::env(RESULTS_DIR)/scan_chains.txt $::env(RESULTS_DIR)/scan_chains_placed.txt
 
 if {$chain != $first_port + $chain_count} {
   error "scan_stitch: stitched [expr {$chain - $first_port}] chains, the level has $chain_count"

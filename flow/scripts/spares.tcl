@@ -22,7 +22,9 @@ set spare_gates {
 set spare_flop SDFHx1_ASAP7_75t_L
 set spare_tie TIELOx1_ASAP7_75t_R
 set pitch_limit $::env(SPARE_PITCH)
-set area_share 0.021
+# Share of the cell area at global placement that the spares take. Buffers
+# from the tree, hold and timing repair come later and count too.
+set area_share [expr {[info exists ::env(SPARE_AREA_SHARE)] ? $::env(SPARE_AREA_SHARE) : 0.021}]
 
 proc master_of {name} {
   set master [[ord::get_db] findMaster $name]
