@@ -93,7 +93,7 @@ $(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/3_3_place_gp.odb flow/scripts/pla
 	$(call orfs,slice,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 
 $(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb flow/slice/cts.mk flow/clock_tree.mk flow/scripts/cts_wires.tcl \
-		flow/scripts/cts_repair.tcl flow/scripts/clock_balance.tcl flow/scripts/clock_align.tcl flow/scripts/clock_trunk.tcl flow/scripts/scan_reorder.tcl
+		flow/scripts/cts_repair.tcl flow/scripts/clock_balance.tcl flow/scripts/clock_align.tcl flow/scripts/clock_trunk.tcl flow/scripts/clock_gate_split.tcl flow/scripts/scan_reorder.tcl
 	$(call orfs,slice,do-cts)
 
 $(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb flow/slice/route.mk flow/scripts/route_layers.tcl
@@ -182,7 +182,7 @@ $(ENGINE_RESULTS)/3_place.odb: $(ENGINE_RESULTS)/3_3_place_gp.odb flow/scripts/p
 	$(call orfs,engine,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 
 $(ENGINE_RESULTS)/4_cts.odb: $(ENGINE_RESULTS)/3_place.odb flow/engine/cts.mk flow/clock_tree.mk flow/scripts/cts_wires.tcl \
-		flow/scripts/cts_repair.tcl flow/scripts/clock_balance.tcl flow/scripts/clock_align.tcl flow/scripts/clock_trunk.tcl flow/scripts/scan_reorder.tcl
+		flow/scripts/cts_repair.tcl flow/scripts/clock_balance.tcl flow/scripts/clock_align.tcl flow/scripts/clock_trunk.tcl flow/scripts/clock_gate_split.tcl flow/scripts/scan_reorder.tcl
 	$(call orfs,engine,do-cts)
 
 # The engine routes on more threads than the other stages use, and beside
@@ -190,13 +190,13 @@ $(ENGINE_RESULTS)/4_cts.odb: $(ENGINE_RESULTS)/3_place.odb flow/engine/cts.mk fl
 # result depends on the thread count, so the count is fixed here.
 ENGINE_ROUTE_CORES := 7
 
-$(ENGINE_RESULTS)/5_1_grt.odb: $(ENGINE_RESULTS)/4_cts.odb flow/engine/route.mk
+$(ENGINE_RESULTS)/5_1_grt.odb: $(ENGINE_RESULTS)/4_cts.odb flow/engine/route.mk flow/scripts/route_layers.tcl
 	$(call orfs,engine,do-5_1_grt,NUM_CORES=$(ENGINE_ROUTE_CORES))
 
 $(ENGINE_RESULTS)/5_route.odb: $(ENGINE_RESULTS)/5_1_grt.odb
 	$(call orfs,engine,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,NUM_CORES=$(ENGINE_ROUTE_CORES))
 
-$(ENGINE_RESULTS)/6_final.odb: $(ENGINE_RESULTS)/5_route.odb flow/scripts/unique_names.tcl
+$(ENGINE_RESULTS)/6_final.odb: $(ENGINE_RESULTS)/5_route.odb flow/scripts/unique_names.tcl $(SLICE_RESULTS)/6_final.odb
 	$(call orfs,engine,do-finish do-gds)
 	$(call hand_off,$(ENGINE_RESULTS),build/engine)
 

@@ -38,6 +38,14 @@ if {$mode eq "shift"} {
 } elseif {![info exists ::env(SDC_SCAN_FREE)] || !$::env(SDC_SCAN_FREE)} {
     # scan_en is 0 in functional mode
     set_case_analysis 0 [get_ports scan_en]
+} else {
+    # Flow only, never in a sign-off mode: both modes above hold scan_en by
+    # case analysis, so no path starts at it at the 909 ps clock. Its tree
+    # spans the die (about 650 ps at the slow corner after placement), and
+    # timed at 909 ps from the registers' mean arrival it missed by up to
+    # 740 ps at the clock gates' SE pins, which kept timing repair on paths
+    # that do not exist. Hold from scan_en stays timed.
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 # Drive and load

@@ -23,6 +23,8 @@ export SLOW_MACRO_LIBS = $(REPO)/build/slice/early/relayout_slice_SS.lib
 export TYPICAL_MACRO_LIBS = $(REPO)/build/slice/early/relayout_slice_TT.lib
 export FAST_MACRO_LIBS = $(REPO)/build/slice/early/relayout_slice_FF.lib
 export GDS_ALLOW_EMPTY = fake.*
+# The routed slice's GDS goes into the engine's GDS.
+export ADDITIONAL_GDS = $(REPO)/build/slice/6_final.gds
 
 include $(REPO)/flow/engine/floorplan.mk
 include $(REPO)/flow/engine/place.mk

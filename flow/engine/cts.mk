@@ -14,15 +14,21 @@ export CLOCK_TRUNK_PIN = clk
 export CLOCK_TRUNK_PORT = clk
 export CLOCK_TRUNK_CLOCK = clk
 
+# Clock gates split by location
+# Each lane's registers stand by their slice, so one clock gate clocked
+# registers spread over up to 370 x 280 um, and its subtree came out up to
+# ten buffers deep: gated leaves at 460 to 850 ps against 360 to 530 for free
+# ones after placement, with the gates' enables short of their cycle by as
+# much. Split to at most 16 loads within 30 um (188 gates into 1,309), the
+# gated leaves came out at 410 to 650 ps (scripts/clock_gate_split.tcl).
+export CLOCK_GATE_SPLIT_SIZE = 16
+export CLOCK_GATE_SPLIT_DIAMETER = 30
+
 # Leaf padding
-# The top's clock gates drive registers spread over up to 370 x 280 um,
-# since each lane's registers stand by their slice, so their subtrees are
-# deep: with the slices apart, free leaves came out at 360 to 530 ps and
-# gated ones at 460 to 850 ps after placement. Leaves earlier than the
-# three-quarter mark get up to six pads, small buffers since each drives one
-# input.
-export CLOCK_PAD_QUANTILE = 0.75
-export CLOCK_PAD_MAX = 6
+# Leaves earlier than the nine-tenths mark get up to four pads, small
+# buffers since each drives one input.
+export CLOCK_PAD_QUANTILE = 0.9
+export CLOCK_PAD_MAX = 4
 export CLOCK_PAD_CELL = BUFx4f_ASAP7_75t_L
 export CLOCK_PAD_STEP = 17
 

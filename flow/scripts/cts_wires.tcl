@@ -6,3 +6,8 @@ if {[info exists ::env(CLOCK_TRUNK_MASTER)]} {
   set ::env(CLOCK_TRUNK_PHASE) detach
   source [file join [file dirname [info script]] clock_trunk.tcl]
 }
+
+# Clock gates split by location ahead of the tree builder
+if {[info exists ::env(CLOCK_GATE_SPLIT_SIZE)]} {
+  source [file join [file dirname [info script]] clock_gate_split.tcl]
+}
