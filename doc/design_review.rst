@@ -245,7 +245,10 @@ needs a routed database has passed.
      - Own insertion and skew measure at each level
        (flow/scripts/measure_clocks.tcl) and flat timing across the levels
        (flow/flat_timing.sh), after the clock tree.
-     - Open. The slice's tree at global routing gives 330.2 ps mean
-       insertion and 50.6 ps skew at the slow corner against 210 and 25
-       (runs/first_pass.rst). The engine's tree was stopped before it was
-       written, and flat timing has not run.
+     - Open. The slice's tree at global routing gives 332.4 ps mean
+       insertion and 51.8 ps skew at the slow corner against 210 and 25
+       (runs/second_pass.rst). The engine's tree, built with a trunk to the
+       slices and split clock gates, puts the slices' registers at 624 ps
+       and the top's at a mean of 633 ps at placement estimates, with the
+       top's registers spread from about 380 to 650 ps; measure_clocks has
+       not run on it, and flat timing has not run.

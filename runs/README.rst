@@ -100,6 +100,25 @@ left out.
      - 0 overflow; 15,503 DRC after detailed routing's first iteration
      - 47,725
      - 6,569.6, 61.2%
+   * - slice second pass
+     - e7184f6
+     - global route
+     - -0.2
+     - 0
+     - hold +8.1
+     - 0 overflow; 14,511 DRC after detailed routing's first iteration,
+       2,801 after the second
+     - 44,891
+     - 7,576.8 with SRAMs, 59.7%
+   * - engine second pass (scratch)
+     - e7184f6
+     - clock tree
+     - -418.1
+     - -82,072
+     - hold -10.0
+     - not routed
+     -
+     -
 
 Records:
 
@@ -110,3 +129,5 @@ Records:
 - bench.rst: the testbench, its figures, coverage and the mutant runs.
 - first_pass.rst: scan, spares, clock trees and routing of the first full
   pass, and the own checks on it.
+- second_pass.rst: the slice's routing layers and spares, the engine's clock
+  tree in parts and its global routing, in the second run of the full pass.

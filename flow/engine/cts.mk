@@ -24,13 +24,13 @@ export CLOCK_TRUNK_CLOCK = clk
 export CLOCK_GATE_SPLIT_SIZE = 16
 export CLOCK_GATE_SPLIT_DIAMETER = 30
 
-# Leaf padding
-# Leaves earlier than the nine-tenths mark get up to four pads, small
-# buffers since each drives one input.
-export CLOCK_PAD_QUANTILE = 0.9
-export CLOCK_PAD_MAX = 4
-export CLOCK_PAD_CELL = BUFx4f_ASAP7_75t_L
-export CLOCK_PAD_STEP = 17
+# No leaf padding
+# With the gates split, the builder's own leaves still spread from 380 to
+# 560 ps (free) and 410 to 650 ps (gated) after placement. Padding to the
+# nine-tenths mark with up to four BUFx4f a leaf asked for nearly 10,000
+# pads over 2,806 leaves, so the engine is not padded, and its skew is left
+# to hold and setup repair.
+export CLOCK_PAD_MAX = 0
 
 # axil_clk drives 81 registers in the west column and comes out near 120 ps.
 # Paths between the two related clocks are timed a clk period apart, so

@@ -1,0 +1,171 @@
+Second full pass
+================
+
+This pass takes the RTL of the first pass (e7184f6) through the flow of
+commits 80c004f and ab85dce. It routes the slice with less global-route
+capacity on M2 and M3, sizes its spares again, and builds the engine's clock
+tree in parts: a trunk to the slices, clock gates split by location, and
+axil_clk aligned to clk. Threads: 8 for the slice's detailed routing, 7 for
+the engine's routing, 4 for every other stage. Figures are the flow's own at
+the slow corner unless marked, with placement or global-route estimates
+before detailed routing.
+
+Slice
+-----
+
+**Global routing.** With the platform's uniform adjustment of 0.25, global
+routing of the slice (clock-ordered chains, first pass) used::
+
+    M2  46.49%   M3  50.80%   M4  20.25%   M5  14.85%   overflow 0
+
+and detailed routing's first iteration left 15,503 violations, 4,974 of them
+end-of-line keep-outs and 1,418 shorts on M2. ``route_layers.tcl`` now sets
+0.55, 0.4, 0.15 and 0.15 on M2 to M5 ahead of global routing only. On the
+same clock-tree database (scratch, 6 threads) that gave::
+
+    M2  59.72%   M3  58.73%   M4  39.71%   M5  25.72%   overflow 0
+
+with M2's demand down from 138,901 to 92,156 and M4's and M5's up from
+93,704 and 45,800 to 137,122 and 84,716. Setup and hold met after repair
+(+0.2 ps, 71 hold buffers at the 8 ps margin).
+
+**Spares.** ``SPARE_PITCH = 21`` and ``SPARE_AREA_SHARE = 0.026`` give 35
+clusters on a 5 x 7 grid at 19.6 x 18.5 um with three gate sets each (30
+clusters on 5 x 6 before). ``make slice-spares CHECK_STAGE=5_1_grt`` on this
+pass's globally routed slice::
+
+    PASS spare_area: 2.26% (144.9 of 6404.0 um2 of standard cells, ties 1.5 um2 more), limit 2.0% at least
+    PASS spare_reach: farthest of 43736 cells 16.7 um from a cluster (clkload208 at (44.0 111.4)), 0 beyond, limit 20.0 um
+    FAIL spare_pitch: widest of 58 neighbour spans 28.4 um (r6c1 to r6c2 along x), limit 28.0 um
+    FAIL spare_tie_layers: 35 tie nets, 35 unrouted, 0 with M1 wire or nothing above M1
+
+The area now passes. The widest span is again one cluster that moved aside
+in the top row, so the x pitch of 19.6 um left too little margin; the tie
+wires are judged only once routed. ``make slice-check`` on the same database
+passes every check (59.7% utilization, 7,067 scan flops on the 8 chains of 883
+or 884, SLVT 14.5% of 44,891 cells), and ``make clocks`` gives the slice's
+tree as before::
+
+    FAIL clk_slow: mean 332.4 ps, max 364.0 ps, skew 51.8 ps over 7071 sinks (min 312.2 ps), limits 210.0 ps and 25.0 ps
+
+**This pass's slice** (placement, tree and global routing in build/flow):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - stage
+     - setup WNS (ps)
+     - hold WNS (ps)
+     - note
+   * - placed (3_place)
+     - +23.2
+     - ideal clocks
+     - 35 spare clusters
+   * - clock tree (4_cts)
+     - -1.7
+     - +7.4
+     - 751 endpoints below the margin, 2,028 hold buffers
+   * - global route (5_1_grt)
+     - -0.2 after repair
+     - +8.1 after 79 hold buffers
+     - 0 overflow; M2 59.8%, M3 59.3%, M4 40.0%, M5 25.6%
+   * - detailed route, iteration 0
+     -
+     -
+     - 14,511 violations after 53 minutes on 8 threads
+   * - detailed route, iteration 1
+     -
+     -
+     - 11,179 violations at 30%
+
+Detailed routing's first iteration still left 14,511 violations, against
+15,503 with the uniform adjustment, so the layer adjustments moved wire up
+but left the pin access in the rows about as it was.
+
+Engine clock tree
+-----------------
+
+The stock tree builder, with the slices on its tree, balanced the top's
+registers against the slices' insertion (322.7 ps in their early Liberty)
+through chains of up to 13 buffers behind the clock gates. After leaf
+padding to the median and axil_clk aligned to clk, timing repair ran at
+WNS -339.7 ps and TNS -863,330 ps over 8,881 endpoints, worst at the gating
+checks (``u_desc_queue/g_entry[0].u_clock_gate/u_icg/SE``): the gates stood
+hundreds of picoseconds before their registers. That run was stopped.
+
+Scratch trees on the same placement, slow corner, placement estimates, no
+padding or repair (clk registers of the top only):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - tree builder
+     - free registers (ps)
+     - gated registers (ps)
+   * - stock, slices on the tree
+     - 663 to 818, median 758
+     - 621 to 850, median 753
+   * - stock, slices detached
+     - 621 to 776, median 716
+     - 565 to 812, median 705
+   * - ``-no_insertion_delay``, slices detached
+     - 361 to 534, median 474
+     - 456 to 847, median 586
+   * - the same, gates split (16 loads, 30 um)
+     - 380 to 564, median 472
+     - 409 to 651, median 556
+
+The clock gates' loads spread over up to 372 x 284 um (one gate of
+``u_fab_coll/g_hold[1]``), since each lane's registers stand by their slice,
+so a gate's own subtree was up to ten buffers deep. Split into 1,309 gates
+of at most 16 loads within 30 um, a gate stands about 90 ps before its
+registers. ``-balance_levels`` and ``-obstruction_aware`` gave the same trees
+as without them.
+
+A second tree builder call with ``-clk_nets`` for the trunk alone stopped
+with CTS-0065 in the same session; run in a fresh session, it reached the
+slice pins at 406 to 743 ps with unbuffered 262 um sink wires. The trunk is
+therefore built by ``clock_trunk.tcl``: seven BUFx12f at the centroids of the
+bisected pin groups, which fall in the channels (225.9, 89.3; 117.0 and
+334.8 at 89.3, 19.0 and 159.7 um).
+
+**This pass's engine tree** (scratch, the placement of the first pass):
+
+- the trunk reaches the slice pins at a mean of 302.8 ps, so the slices'
+  registers stand at 625.5 ps with their 322.7 ps;
+- the top's registers came out at a mean of 528.0 ps, and six BUFx4f ahead
+  of the register tree's root brought them to 632.7 ps (one adds 17.8 ps);
+- 30 BUFx4f ahead of axil_clk's tree brought its 81 registers from 124.4 to
+  647.5 ps;
+- leaf padding to the nine-tenths mark with up to four BUFx4f a leaf asked
+  for nearly 10,000 pads over 2,806 leaves and was stopped; the engine is not
+  padded.
+
+After the tree, timing repair ran from WNS -1,237 ps, at the enables of the
+split gates, whose nets now reach copies up to 370 um from the register that
+drives them, and ended at::
+
+    worst slack max -418.08
+    worst slack min -9.98
+    tns max -82071.59
+
+with 881 setup endpoints failing and 6,872 hold buffers for 4,472 endpoints.
+
+Engine routing
+--------------
+
+Global routing with the slice's kind of adjustment (0.5 on M2, 0.35 on M3,
+0.15 on M4 to M7) found overflow after its first pass and was still in its
+12th of 30 extra iterations after 42 minutes, at three to four minutes an
+iteration, when it was stopped. The derated resources were::
+
+    M2  449,993 of 941,226    M3  745,731 of 1,205,546
+    M4  773,659 of 934,702    M5  732,933 of 883,366
+    M6  1,240,931 of 1,640,955    M7  2,418,522 of 3,118,456
+
+The engine now keeps the platform's 0.25, and global routing stops after
+five extra iterations with ``-allow_congestion``, so that the engine reaches
+detailed routing and a GDS in this pass with whatever is left; detailed
+routing stops after four iterations.
