@@ -169,3 +169,26 @@ The engine now keeps the platform's 0.25, and global routing stops after
 five extra iterations with ``-allow_congestion``, so that the engine reaches
 detailed routing and a GDS in this pass with whatever is left; detailed
 routing stops after four iterations.
+
+``measure_clocks.tcl`` on this tree after repair (scratch database,
+placement estimates, each corner in a session of its own, with the slice's
+insertion from its global-routing database)::
+
+    INFO clk_top_slow: mean 684.5 ps, max 894.5 ps, skew 412.0 ps over 11869 sinks (min 482.5 ps), the top's own sinks
+    INFO axil_clk_slow: mean 633.8 ps, max 648.7 ps, skew 22.3 ps over 81 sinks (min 626.4 ps), not judged
+    INFO slice_pins_slow: mean 327.4 ps, max 328.4 ps, skew 2.8 ps over 8 sinks (min 325.7 ps), slice insertion mean 332.4 ps, max 364.0 ps
+    FAIL clk_flat_slow: mean 664.1 ps, max 894.5 ps, skew 412.0 ps over 68437 sinks (min 482.5 ps), limits 410.0 ps and 50.0 ps
+    INFO clk_top_fast: mean 505.0 ps, max 686.4 ps, skew 352.5 ps over 11869 sinks (min 333.9 ps), the top's own sinks
+    INFO axil_clk_fast: mean 368.3 ps, max 381.0 ps, skew 18.8 ps over 81 sinks (min 362.2 ps), not judged
+    FAIL clk_flat_fast: mean 447.9 ps, max 686.4 ps, skew 352.5 ps over 68437 sinks (min 333.9 ps), limits 410.0 ps and 50.0 ps
+
+Three findings follow. The trunk keeps the slices' pins within 3 ps of one
+another, and the slices' registers (pins plus the slice's own 332 ps) stand
+near the top's mean. The top's own registers spread over 412 ps, more than
+before repair (380 to 650 ps at placement estimates), so leaf balancing is
+still needed, by other means than pads at every leaf. And axil_clk, aligned
+by a chain of 30 BUFx4f at the slow corner, lies 51 ps before clk's mean at
+the slow corner but 137 ps before it at the fast one, because a chain of
+small buffers scales with the corner unlike the clk tree's BUFx12f and long
+wires; the alignment must be judged at each corner, as ``signoff help
+closing`` warns for clocks balanced by hand.
