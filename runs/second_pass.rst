@@ -165,6 +165,19 @@ iteration, when it was stopped. The derated resources were::
     M4  773,659 of 934,702    M5  732,933 of 883,366
     M6  1,240,931 of 1,640,955    M7  2,418,522 of 3,118,456
 
+The congestion report written after the tenth extra iteration
+(``congestion-10.rpt``) lists 10,608 congested gcells with a total overflow
+of 98,387, 97,216 of it horizontal. Sorted by where the gcells lie (a short
+script over the report, not committed): 73,768 in the south band below
+y = 19 um, 23,069 over the slices, where M6 is the only horizontal layer
+that the slices leave free, 1,391 in the middle channel and 159 in the side
+channels. The band is 18 um high and carries the fabric's data along the die
+from the hub's pins to the slices' columns: the sources of one gcell at
+(220.6, 7.4) um list fab_rd_data, fab_wr_data and the slices' request and
+data nets (capacity 13, usage 76). This is a floorplan matter, not a
+setting: the band's horizontal tracks (M2, M4 and M6, about 1,100 in 18 um)
+cannot carry the lanes' traffic along the die.
+
 The engine now keeps the platform's 0.25, and global routing stops after
 five extra iterations with ``-allow_congestion``, so that the engine reaches
 detailed routing and a GDS in this pass with whatever is left; detailed
@@ -192,3 +205,29 @@ the slow corner but 137 ps before it at the fast one, because a chain of
 small buffers scales with the corner unlike the clk tree's BUFx12f and long
 wires; the alignment must be judged at each corner, as ``signoff help
 closing`` warns for clocks balanced by hand.
+
+Next steps
+----------
+
+These follow from the figures above and have not been run:
+
+- Slice routing: the first two iterations of detailed routing take close to
+  an hour each on 8 threads with the rows at 60%. Padding in detailed
+  placement (``CELL_PAD_IN_SITES_DETAIL_PLACEMENT``) would open the pin
+  access in the rows, judged by the first iteration's violation count; the
+  slice's routing can take all 15 cores when the engine is not routing.
+- Slice spares: a pitch under 19 um in x, so that a cluster that moves aside
+  stays within 28 um of its neighbours.
+- Engine tree: clock gates whose enable comes from a port (the fabric's
+  pin gates) split only where their enable can reach in the cycle; leaf
+  balancing by moving leaves between subtrees rather than padding every
+  leaf; axil_clk aligned at both corners, with a chain of the clk tree's own
+  buffer.
+- Engine floorplan: the hub's pin order (doc/interface.rst, Hub interface
+  table) interleaves the lanes byte by byte over the whole south edge, so
+  each lane's 128 read and 128 write bits and 16 strobes travel along the
+  band to their slice's column. That order is the hub's, so the band's
+  height, and the use of M6 and M7 over the slices for the lanes, are the
+  levers. The band's height sets the engine's die with the slices', and
+  the fabric registers (fab_dist, fab_coll) could stand in a taller band in
+  lane order under the slices.
