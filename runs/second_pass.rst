@@ -216,8 +216,17 @@ These follow from the figures above and have not been run:
   placement (``CELL_PAD_IN_SITES_DETAIL_PLACEMENT``) would open the pin
   access in the rows, judged by the first iteration's violation count; the
   slice's routing can take all 15 cores when the engine is not routing.
-- Slice spares: a pitch under 19 um in x, so that a cluster that moves aside
-  stays within 28 um of its neighbours.
+- Slice spares: ``SPARE_PITCH = 19`` is now in the flow. On the same
+  floorplan, global placement with it (scratch, after this pass's routing
+  had started) gave 42 clusters on a 6 x 7 grid at 16.3 x 18.5 um, and
+  ``measure_spares.tcl`` at that stage::
+
+      PASS spare_area: 3.05% (173.9 of 5707.9 um2 of standard cells, ties 1.8 um2 more), limit 2.0% at least
+      PASS spare_reach: farthest of 39195 cells 15.2 um from a cluster (u_req_gen/_11113_ at (20.9 18.8)), 0 beyond, limit 20.0 um
+      PASS spare_pitch: widest of 67 neighbour spans 24.9 um (r4c0 to r4c1 along x), limit 28.0 um
+
+  The slice routed in this record has the 21 um grid; the next run starts
+  from placement with the new one.
 - Engine tree: clock gates whose enable comes from a port (the fabric's
   pin gates) split only where their enable can reach in the cycle; leaf
   balancing by moving leaves between subtrees rather than padding every

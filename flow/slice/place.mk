@@ -17,9 +17,11 @@ export POST_DETAIL_PLACE_TCL = $(REPO)/flow/scripts/place_repair.tcl
 # Spares and scan chains
 # The grid pitch stays under the plan's 28 um, so that the corners of a grid
 # cell lie within 20 um of its cluster wherever a cluster has to move aside.
-# At 24 um the slice had 30 clusters on a 5 x 6 grid, and two clusters that
-# moved aside stood 28.4 um apart; 21 um gives a 5 x 7 grid.
-export SPARE_PITCH = 21
+# At 24 and at 21 um the slice had 5 columns 19.6 um apart, and two clusters
+# that moved aside in the top row stood 28.4 um apart. 19 um gives a 6 x 7
+# grid at 16.3 x 18.5 um, 42 clusters, and a widest span of 24.9 um after
+# global placement.
+export SPARE_PITCH = 19
 # The spares took 2.1% of the cell area at global placement and 1.89% after
 # the tree and hold repair (6,584 um2), so they are sized for 2.6%.
 export SPARE_AREA_SHARE = 0.026
