@@ -107,7 +107,7 @@ left out.
      - 0
      - hold +8.1
      - 0 overflow; 14,511 DRC after detailed routing's first iteration,
-       2,801 after the second
+       2,801 after the second, 2,212 after the third
      - 44,891
      - 7,576.8 with SRAMs, 59.7%
    * - engine second pass (scratch)

@@ -77,11 +77,18 @@ tree as before::
    * - detailed route, iteration 1
      -
      -
-     - 11,179 violations at 30%
+     - 2,801 violations
+   * - detailed route, iteration 2
+     -
+     -
+     - 2,212 violations, after about 80 minutes
 
 Detailed routing's first iteration still left 14,511 violations, against
 15,503 with the uniform adjustment, so the layer adjustments moved wire up
-but left the pin access in the rows about as it was.
+but left the pin access in the rows about as it was. The second and third
+iterations brought them to 2,801 and 2,212, each taking about an hour or
+more, and the fourth was running when this record was written; at that rate
+the slice does not route in one session.
 
 Engine clock tree
 -----------------
