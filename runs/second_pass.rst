@@ -88,7 +88,19 @@ Detailed routing's first iteration still left 14,511 violations, against
 but left the pin access in the rows about as it was. The second and third
 iterations brought them to 2,801 and 2,212, each taking about an hour or
 more, and the fourth was running when this record was written; at that rate
-the slice does not route in one session.
+the slice does not route in one session. After the third iteration (80
+minutes on 8 threads)::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+    CutSpcTbl            0      0      0      0     62      0     33      0
+    EOL                  0    122      0     25      0     57      0      3
+    Metal Spacing       13     55      0    393      0    106      0     17
+    Recheck              2     65      0     61      0     10      0      0
+    Short                0     73      2     23      0     98      2      4
+    eolKeepOut           0    627      0    111      0    230      0     18
+
+M2's end-of-line keep-outs still lead, with M3 spacing and M4 keep-outs
+and shorts after them.
 
 Engine clock tree
 -----------------
