@@ -199,8 +199,11 @@ cannot carry the lanes' traffic along the die.
 
 The engine now keeps the platform's 0.25, and global routing stops after
 five extra iterations with ``-allow_congestion``, so that the engine reaches
-detailed routing and a GDS in this pass with whatever is left; detailed
-routing stops after four iterations.
+detailed routing and a GDS with whatever is left; detailed routing stops
+after four iterations. A run with these settings (scratch, 7 threads) was
+still in global routing after 100 minutes, going through its five extra
+iterations once more after each later call of the router, and was stopped
+to free the cores; the engine did not reach detailed routing in this pass.
 
 ``measure_clocks.tcl`` on this tree after repair (scratch database,
 placement estimates, each corner in a session of its own, with the slice's
