@@ -88,7 +88,7 @@ Detailed routing's first iteration still left 14,511 violations, against
 but left the pin access in the rows about as it was. The second and third
 iterations brought them to 2,801 and 2,212, each taking about an hour or
 more, and the fourth was running when this record was written; at that rate
-the slice does not route in one session. After the third iteration (80
+the slice's routing takes several more hours. After the third iteration (80
 minutes on 8 threads)::
 
     Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
