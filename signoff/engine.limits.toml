@@ -2,7 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# planned 14,000 cells of the top's own; ceiling twice that
+# twice the specification's estimate of 14,000 cells of the top's own, because
+# synthesis settings alone move the count by half; sign-off's size check reads
+# this as the planned count and allows 1.5 times it
 cells = 28000
 
 # axil_clk is clk divided by two outside the engine, with aligned rising edges

@@ -2,7 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# planned 24,000 cells a slice; ceiling twice that
+# twice the specification's estimate of 24,000 cells a slice, because synthesis
+# settings alone move the count by half; sign-off's size check reads this as
+# the planned count and allows 1.5 times it
 cells = 48000
 
 [limits]
@@ -29,3 +31,9 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# outline at RTL freeze: 6,410.1 um2 of cells and 1,123.6 um2 of SRAMs at the
+# specification's 53% utilization, a die of 108.000 x 134.460 um
+[[goal]]
+figure = "die_area_um2"
+max = 14522
