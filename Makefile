@@ -134,22 +134,6 @@ $(SLICE_VIEW_FILES) &: $(SLICE_RESULTS)/6_final.odb flow/scripts/write_views.tcl
 .PHONY: slice-views
 slice-views: $(SLICE_VIEW_FILES)
 
-# Early views of the slice after its clock tree, from which the engine is
-# built while the slice is routed. Sign-off reads the routed slice's views.
-SLICE_EARLY_VIEWS := $(SLICE_VIEWS)/early
-SLICE_EARLY_VIEW_FILES := $(SLICE_EARLY_VIEWS)/relayout_slice.lef $(SLICE_EARLY_VIEWS)/relayout_slice_SS.lib \
-	$(SLICE_EARLY_VIEWS)/relayout_slice_TT.lib $(SLICE_EARLY_VIEWS)/relayout_slice_FF.lib
-
-$(SLICE_EARLY_VIEW_FILES) &: $(SLICE_RESULTS)/4_cts.odb flow/scripts/write_views.tcl constraints/relayout_slice.sdc
-	mkdir -p $(SLICE_EARLY_VIEWS)
-	for corner in slow typical fast; do \
-		$(call orfs,slice,run,RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=early_views_$$corner \
-			CORNERS=$$corner VIEW_SOURCE=4_cts VIEWS_DIR=$(CURDIR)/$(SLICE_EARLY_VIEWS)) || exit 1; \
-	done
-
-.PHONY: slice-early-views
-slice-early-views: $(SLICE_EARLY_VIEW_FILES)
-
 # Engine
 $(HUB_PIN_ORDER): flow/pin_order.py doc/interface.rst
 	mkdir -p $(dir $@)
@@ -164,7 +148,7 @@ $(ENGINE_RESULTS)/1_2_yosys.v: $(ENGINE_RTL) $(COMMON_CONFIG) flow/engine/config
 	mkdir -p build/engine
 	cp $@ build/engine/1_2_yosys.v
 
-$(ENGINE_RESULTS)/1_synth.odb: $(ENGINE_RESULTS)/1_2_yosys.v $(SLICE_EARLY_VIEW_FILES) constraints/relayout_engine.sdc
+$(ENGINE_RESULTS)/1_synth.odb: $(ENGINE_RESULTS)/1_2_yosys.v $(SLICE_VIEW_FILES) constraints/relayout_engine.sdc
 	cp constraints/relayout_engine.sdc $(ENGINE_RESULTS)/1_2_yosys.sdc
 	$(call orfs,engine,do-1_synth)
 
@@ -174,14 +158,16 @@ $(ENGINE_RESULTS)/2_floorplan.odb: $(ENGINE_RESULTS)/1_synth.odb $(HUB_PIN_ORDER
 	$(call orfs,engine,do-floorplan)
 
 $(ENGINE_RESULTS)/3_3_place_gp.odb: $(ENGINE_RESULTS)/2_floorplan.odb flow/engine/place.mk \
-		flow/engine/global_place.tcl flow/engine/open_channels.tcl flow/scripts/scan_enable_tree.tcl flow/scripts/spares_and_chains.tcl flow/scripts/spares.tcl \
+		flow/engine/global_place.tcl flow/engine/edge_registers.tcl flow/engine/post_global_place.tcl \
+		flow/engine/open_channels.tcl flow/scripts/scan_enable_tree.tcl flow/scripts/spares_and_chains.tcl flow/scripts/spares.tcl \
 		flow/scripts/scan_stitch.tcl
 	$(call orfs,engine,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 
-$(ENGINE_RESULTS)/3_place.odb: $(ENGINE_RESULTS)/3_3_place_gp.odb flow/scripts/place_repair.tcl flow/engine/evict_macros.tcl
+$(ENGINE_RESULTS)/3_place.odb: $(ENGINE_RESULTS)/3_3_place_gp.odb flow/scripts/place_repair.tcl flow/engine/evict_macros.tcl \
+		flow/engine/open_channels.tcl
 	$(call orfs,engine,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 
-$(ENGINE_RESULTS)/4_cts.odb: $(ENGINE_RESULTS)/3_place.odb flow/engine/cts.mk flow/clock_tree.mk flow/scripts/cts_wires.tcl \
+$(ENGINE_RESULTS)/4_cts.odb: $(ENGINE_RESULTS)/3_place.odb flow/engine/cts.mk flow/engine/pre_cts.tcl flow/clock_tree.mk flow/scripts/cts_wires.tcl \
 		flow/scripts/cts_repair.tcl flow/scripts/clock_balance.tcl flow/scripts/clock_align.tcl flow/scripts/clock_trunk.tcl flow/scripts/clock_gate_split.tcl flow/scripts/scan_reorder.tcl
 	$(call orfs,engine,do-cts)
 
@@ -190,7 +176,8 @@ $(ENGINE_RESULTS)/4_cts.odb: $(ENGINE_RESULTS)/3_place.odb flow/engine/cts.mk fl
 # result depends on the thread count, so the count is fixed here.
 ENGINE_ROUTE_CORES := 7
 
-$(ENGINE_RESULTS)/5_1_grt.odb: $(ENGINE_RESULTS)/4_cts.odb flow/engine/route.mk flow/scripts/route_layers.tcl
+$(ENGINE_RESULTS)/5_1_grt.odb: $(ENGINE_RESULTS)/4_cts.odb flow/engine/route.mk flow/scripts/route_layers.tcl \
+		flow/engine/global_route.tcl flow/engine/evict_macros.tcl
 	$(call orfs,engine,do-5_1_grt,NUM_CORES=$(ENGINE_ROUTE_CORES))
 
 $(ENGINE_RESULTS)/5_route.odb: $(ENGINE_RESULTS)/5_1_grt.odb
@@ -224,14 +211,21 @@ $(ENGINE_VIEW_FILES) &: $(ENGINE_RESULTS)/6_final.odb flow/scripts/write_views.t
 engine-views: $(ENGINE_VIEW_FILES)
 
 # Sign-off of both levels from the committed files, outside CI. Every check
-# runs, and the target fails at the end if any of them failed.
-.PHONY: signoff
-signoff: slice-views engine-views
+# runs, and the target fails at the end if any of them failed. With -j 2 the
+# slice's sign-off runs beside the engine's flow, which starts once the
+# routed slice's views are written.
+.PHONY: signoff slice-signoff engine-signoff
+signoff:
 	status=0; \
-	signoff run signoff/slice.toml --out build/signoff/slice || status=1; \
-	signoff run signoff/engine.toml --out build/signoff/engine || status=1; \
+	$(MAKE) --no-print-directory -k slice-signoff engine-signoff || status=1; \
 	$(MAKE) --no-print-directory -k own-checks CHECK_STAGE=6_final || status=1; \
 	exit $$status
+
+slice-signoff: slice-views
+	signoff run signoff/slice.toml --out build/signoff/slice
+
+engine-signoff: engine-views
+	signoff run signoff/engine.toml --out build/signoff/engine
 
 # Own checks of the routed levels
 OWN_CHECKS := slice-check engine-check slice-spares engine-spares clocks flat-timing \
@@ -305,6 +299,13 @@ slice-image engine-image: %-image:
 	$(call orfs,$*,run,RUN_SCRIPT=$(CURDIR)/flow/scripts/save_image.tcl \
 		RUN_LOG_NAME_STEM=image_$(CHECK_STAGE) CHECK_STAGE=$(CHECK_STAGE) \
 		IMAGE_FILE=$(CURDIR)/$(BUILD_DIR)/$*/$*_$(CHECK_STAGE).png)
+
+# Congestion map of a level at global routing
+.PHONY: slice-congestion-image engine-congestion-image
+slice-congestion-image engine-congestion-image: %-congestion-image:
+	$(call orfs,$*,run,RUN_SCRIPT=$(CURDIR)/flow/scripts/save_image.tcl \
+		RUN_LOG_NAME_STEM=congestion_image CHECK_STAGE=5_1_grt IMAGE_VIEW=congestion \
+		IMAGE_FILE=$(CURDIR)/$(BUILD_DIR)/$*/$*_5_1_grt_congestion.png)
 
 .PHONY: ci-slice
 ci-slice:

@@ -31,17 +31,20 @@ proc m9_straps {block net dbu} {
 
 # Each rail has a bump every 40 um both ways, on every other strap of its own.
 # VDD and VSS rows lie half a pitch apart, so the two rails alternate.
-# A bump feeds its strap at three points under its 16 um pad.
+# A bump feeds its strap at three points under its 16 um pad. A pad that
+# would overhang a strap's end moves along the strap until it fits, so no
+# row is dropped at the die's edges.
 proc bump_points {straps first_row bump_pitch pad_half point_step} {
   set points {}
   for {set index 0} {$index < [llength $straps]} {incr index 2} {
     lassign [lindex $straps $index] x y_min y_max
-    for {set y $first_row} {$y + $pad_half <= $y_max} {set y [expr {$y + $bump_pitch}]} {
-      if {$y - $pad_half < $y_min} {
-        continue
-      }
+    if {$y_max - $y_min < 2 * $pad_half} {
+      error "engine_bumps: strap at x = $x is shorter than a pad"
+    }
+    for {set y $first_row} {$y <= $y_max} {set y [expr {$y + $bump_pitch}]} {
+      set centre [expr {min(max($y, $y_min + $pad_half), $y_max - $pad_half)}]
       foreach offset [list -$point_step 0 $point_step] {
-        lappend points [format {["M9", %.3f, %.3f]} $x [expr {$y + $offset}]]
+        lappend points [format {["M9", %.3f, %.3f]} $x [expr {$centre + $offset}]]
       }
     }
   }

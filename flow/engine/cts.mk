@@ -1,14 +1,22 @@
 # relayout_engine: clock tree
 include $(REPO)/flow/clock_tree.mk
 
+# The channels open to placement here (engine/open_channels.tcl)
+export PRE_CTS_TCL = $(REPO)/flow/engine/pre_cts.tcl
+
 # The slices' own trees lie behind their clk pins, so leaf padding leaves
 # them out.
 export CLOCK_PAD_SKIP = relayout_slice
 
 # The slices' clk pins get a trunk of their own, and the tree builder
-# clocks only the top's registers and clock gates, without insertion delay
-# (scripts/clock_trunk.tcl gives the reasons).
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12f_ASAP7_75t_L -no_insertion_delay
+# clocks only the top's registers and clock gates (scripts/clock_trunk.tcl
+# gives the reasons). It counts the gates' own subtrees. With the pin
+# registers under their pins and -no_insertion_delay, the band's registers
+# arrived from 450 to 900 ps at SS, and repair after the tree ended at
+# -247.6 ps and -91.8 ns with 11,674 hold buffers. Counting the gates'
+# insertion on the same placement gave 550 to 850 ps, -246.3 ps and
+# -56.5 ns with 10,696 hold buffers.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12f_ASAP7_75t_L
 export CLOCK_TRUNK_MASTER = relayout_slice
 export CLOCK_TRUNK_PIN = clk
 export CLOCK_TRUNK_PORT = clk
@@ -36,3 +44,7 @@ export CLOCK_PAD_MAX = 0
 # Paths between the two related clocks are timed a clk period apart, so
 # axil_clk is delayed at its root to clk's mean (scripts/clock_align.tcl).
 export CLOCK_ALIGN = axil_clk clk
+
+# Scan chains reordered within windows of 64 flops of the stitched order
+# (scripts/scan_reorder.tcl), so that no hop leaves its neighbourhood.
+export SCAN_REORDER_WINDOW = 64

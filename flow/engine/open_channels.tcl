@@ -1,12 +1,13 @@
-# Channels open to placement
+# Channels open to the clock tree and its repair
 
-# The channels' blockages hold through the placement without ports, so that
-# the top's units first settle in the band and the column by their own
-# connections, and are removed before timing-driven placement. Held through
-# it, they left up to 997 cells over the channels, and the band's east end,
-# 62% full, had no room for them within the legaliser's reach (DPL-0036,
-# 168 to 557 cells). The channels then take logic too, beside the repeaters,
-# clock buffers and spares.
+# The channels' blockages hold through placement, so that the top's units
+# settle in the band and the column, and the channels keep their area for
+# repeaters, clock buffers, spares and the lanes' pipeline registers. In the
+# third pass they were opened before timing-driven placement, which then
+# left 6,965 cells other than buffers in them, and opened after it, the
+# legaliser still moved 167 cells of the column's units into them. The band
+# is 36 um and 27% full, so it has room for every unit, which the 18 um band
+# of the second pass lacked (DPL-0036 at its east end).
 set opened 0
 foreach blockage [[ord::get_db_block] getBlockages] {
   odb::dbBlockage_destroy $blockage

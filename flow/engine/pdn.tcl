@@ -28,5 +28,5 @@ add_pdn_connect -grid engine -layers {M8 M9} -cut_pitch 0.114
 # Slices
 # A slice's supply pins are its M5 straps, which the M6 straps cross.
 define_pdn_grid -name slices -macro -cells relayout_slice -voltage_domains CORE \
-  -halo {1.0 1.0 1.0 1.0}
+  -halo {0.3 0.3 0.3 0.3}
 add_pdn_connect -grid slices -layers {M5 M6}

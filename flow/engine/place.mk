@@ -10,7 +10,7 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1
 export PRE_GLOBAL_PLACE_TCL = $(REPO)/flow/engine/global_place.tcl
-export POST_GLOBAL_PLACE_TCL = $(REPO)/flow/scripts/spares_and_chains.tcl
+export POST_GLOBAL_PLACE_TCL = $(REPO)/flow/engine/post_global_place.tcl
 export POST_RESIZE_TCL = $(REPO)/flow/engine/evict_macros.tcl
 
 export POST_DETAIL_PLACE_TCL = $(REPO)/flow/scripts/place_repair.tcl
@@ -25,3 +25,7 @@ export SPARE_PITCH = 24
 export SPARE_CLOCK = clk
 export SCAN_FIRST_PORT = 64
 export SCAN_CHAINS = 16
+
+# Slew and capacitance margins, as in the slice
+export SLEW_MARGIN = 15
+export CAP_MARGIN = 15

@@ -154,8 +154,30 @@ if {$level eq "slice"} {
   report_check channels [expr {[llength $channels] == 7 && $widest <= 12.0 && $narrowest >= $::plan(channel)}] \
     [format "%d channels, %.3f to %.3f um, limits %.1f and 12 um" [llength $channels] $narrowest $widest $::plan(channel)]
 
-  # Channels hold only repeaters and clock buffers, and the spare clusters
-  # that keep every channel cell within reach of a spare
+  # Channels hold repeaters, clock buffers, spares, taps and the pipeline
+  # registers on the way to each slice (g_slice_port) with the gates that
+  # load only them (the synchronous clear of the valid bits), and nothing
+  # else
+  proc pipeline_register {inst} {
+    return [expr {[string match g_slice_port* [$inst getName]] && [[$inst getMaster] findMTerm CLK] ne "NULL"}]
+  }
+  proc feeds_pipeline_register {inst} {
+    set loads 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          if {![pipeline_register [$load getInst]]} {
+            return 0
+          }
+          incr loads
+        }
+      }
+    }
+    return [expr {$loads > 0}]
+  }
   set logic_in_channels {}
   foreach inst $cells {
     set box [$inst getBBox]
@@ -165,7 +187,8 @@ if {$level eq "slice"} {
       lassign $channel x1 y1 x2 y2
       if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2 && ![is_buffer [[$inst getMaster] getName]]
           && ![regexp {^(TAPCELL|FILLER|DECAP)} [[$inst getMaster] getName]]
-          && ![string match spare_* [$inst getName]]} {
+          && ![string match spare_* [$inst getName]]
+          && ![pipeline_register $inst] && ![feeds_pipeline_register $inst]} {
         lappend logic_in_channels [$inst getName]
       }
     }

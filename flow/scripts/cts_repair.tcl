@@ -20,6 +20,12 @@ if {[info exists ::env(SCAN_REORDER)] && $::env(SCAN_REORDER)} {
 # Port budgets again, from the padded tree
 read_sdc $::env(LEVEL_SDC)
 estimate_parasitics -placement
+
+# Slew and capacitance of the restitched chains
+# The reorder gives every chain new hops, so slew and capacitance are
+# repaired after it and before timing repair.
+repair_design_helper
+estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 global_connect

@@ -2,7 +2,13 @@
 
 read_db $::env(RESULTS_DIR)/$::env(CHECK_STAGE).odb
 
-proc layout_image {} {
+# IMAGE_VIEW=congestion marks global routing's overflowing cells, which the
+# router keeps in the database as markers, over the cells and without the
+# wires. The congestion heat map needs the router's own data, which a saved
+# database lacks.
+set view [expr {[info exists ::env(IMAGE_VIEW)] ? $::env(IMAGE_VIEW) : "layout"}]
+
+proc layout_image {view} {
   set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
   gui::fit
   gui::set_display_controls "*" visible false
@@ -14,8 +20,17 @@ proc layout_image {} {
   gui::set_display_controls "Shape Types/*" visible true
   gui::set_display_controls "Misc/Instances/Blockages" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
+  if {$view eq "congestion"} {
+    gui::set_display_controls "Nets/*" visible false
+    gui::set_display_controls "Instances/Physical/*" visible false
+    set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+    if {$markers eq "NULL"} {
+      error "save_image: the database holds no global routing markers"
+    }
+    gui::select_marker_category $markers
+  }
   save_image -resolution [expr {$height / 2000.0}] $::env(IMAGE_FILE)
 }
 
-gui::show "layout_image" false
+gui::show "layout_image $view" false
 puts "Image: $::env(IMAGE_FILE)"

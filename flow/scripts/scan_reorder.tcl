@@ -5,6 +5,11 @@
 # flops but takes its leaves latest first, so that every hop between leaves
 # launches no earlier than it captures. Within a leaf the stitched order
 # stays. The chain list beside the database is written again.
+#
+# The order changes only within windows of SCAN_REORDER_WINDOW flops of the
+# stitched order, which runs by location. Sorted over the whole chain, the
+# engine's chains jumped between leaves hundreds of um apart, and those hops
+# kept up to 3.3 ns of slew and led its setup list in the third pass.
 
 set block [ord::get_db_block]
 set list_file $::env(RESULTS_DIR)/scan_chains.txt
@@ -55,30 +60,41 @@ foreach pin [all_registers -clock_pins] {
   dict set arrivals [$inst getName] [get_property $pin arrival_max_rise]
 }
 
+set window 0
+if {[info exists ::env(SCAN_REORDER_WINDOW)]} {
+  set window $::env(SCAN_REORDER_WINDOW)
+}
+if {$window <= 0} {
+  set window [expr {max(1, [tcl::mathfunc::max {*}[lmap {chain names} $chains {llength $names}]])}]
+}
 set lines $header
 dict for {chain names} $chains {
-  # Leaves of the chain, in stitched order, with their mean arrival
-  set leaves [dict create]
-  foreach name $names {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      error "scan_reorder: no flop $name of chain $chain"
-    }
-    set clock_net [[$inst findITerm CLK] getNet]
-    set arrival [dict get $arrivals $name]
-    dict lappend leaves [$clock_net getName] [list $inst $arrival]
-  }
-  set ranked {}
-  dict for {leaf members} $leaves {
-    set total 0.0
-    foreach member $members {
-      set total [expr {$total + [lindex $member 1]}]
-    }
-    lappend ranked [list [expr {$total / [llength $members]}] [lmap member $members {lindex $member 0}]]
-  }
   set order {}
-  foreach entry [lsort -real -decreasing -index 0 $ranked] {
-    lappend order {*}[lindex $entry 1]
+  set leaf_count 0
+  for {set start 0} {$start < [llength $names]} {incr start $window} {
+    # Leaves of the window, in stitched order, with their mean arrival
+    set leaves [dict create]
+    foreach name [lrange $names $start [expr {$start + $window - 1}]] {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        error "scan_reorder: no flop $name of chain $chain"
+      }
+      set clock_net [[$inst findITerm CLK] getNet]
+      set arrival [dict get $arrivals $name]
+      dict lappend leaves [$clock_net getName] [list $inst $arrival]
+    }
+    set ranked {}
+    dict for {leaf members} $leaves {
+      set total 0.0
+      foreach member $members {
+        set total [expr {$total + [lindex $member 1]}]
+      }
+      lappend ranked [list [expr {$total / [llength $members]}] [lmap member $members {lindex $member 0}]]
+    }
+    foreach entry [lsort -real -decreasing -index 0 $ranked] {
+      lappend order {*}[lindex $entry 1]
+    }
+    incr leaf_count [dict size $leaves]
   }
   if {[regexp {first_stage} [[lindex $order end] getName]]} {
     set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
@@ -111,7 +127,7 @@ dict for {chain names} $chains {
   $out_buffer disconnect
   $out_buffer connect $previous
   lappend lines [dict get $ports $chain]
-  puts "Scan chain $chain: [llength $order] flops in [dict size $leaves] leaves, latest first"
+  puts "Scan chain $chain: [llength $order] flops in $leaf_count leaf groups of windows of $window, latest first"
 }
 set report [open $list_file w]
 puts $report [join $lines "\n"]

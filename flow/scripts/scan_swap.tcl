@@ -9,6 +9,14 @@ if {$scan_enable_port eq "NULL"} {
 }
 set scan_enable [$scan_enable_port getNet]
 
+# Flops kept through the floorplan's dead-logic removal are free again
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch] && [[$inst getMaster] findMTerm CLK] ne "NULL"} {
+    $inst setDoNotTouch 0
+    puts "scan_swap: [$inst getName] released"
+  }
+}
+
 set swapped 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]

@@ -66,3 +66,21 @@ puts [format "Slice outline: cells %.1f um2 (%d flops as SDFHx1), times %.2f, SR
 puts "Slice outline: die $::env(DIE_AREA), core $::env(CORE_AREA)"
 lassign [engine_die $die_width $die_height] engine_width engine_height
 puts [format "Slice outline: engine die %.1f x %.1f um" $engine_width $engine_height]
+
+# Kept registers
+# ptr_range_err in fmask_dec has no reader in the base revision, and the
+# respin's PTR_ERR is built on it from spare cells. The floorplan's
+# eliminate_dead_logic removed it with the 13 cells of its input logic, so
+# it is dont_touch from here until scripts/scan_swap.tcl, which releases
+# it because a dont_touch flop stops the scan swap and the tree builder.
+set kept 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match *ptr_range_err* [$inst getName]] && [[$inst getMaster] findMTerm CLK] ne "NULL"} {
+    $inst setDoNotTouch 1
+    incr kept
+  }
+}
+if {$kept != 1} {
+  error "outline: $kept ptr_range_err registers, expected 1"
+}
+puts "Slice outline: ptr_range_err kept"

@@ -35,3 +35,10 @@ export SPARE_AREA_SHARE = 0.026
 export SPARE_CLOCK = clk
 export SCAN_FIRST_PORT = 0
 export SCAN_CHAINS = 8
+
+# Slew and capacitance margins
+# The third pass's routed slice had 30 pins over the 320 ps slew limit in
+# u_xbar (worst 356 ps at SS), which the estimates before routing had met.
+# Repair works to 15% inside both limits.
+export SLEW_MARGIN = 15
+export CAP_MARGIN = 15

@@ -8,14 +8,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(REPO)/flow/scripts/route_layers.tcl
 export ROUTE_LAYER_ADJUSTMENTS = M2 0.55 M3 0.4 M4 0.15 M5 0.15
 
 # Detailed routing
-# Each iteration of the slice's detailed routing takes half an hour to an
-# hour on 8 threads. In the third pass the count fell from 13,137 to 1,762
-# and 1,394 over the first three iterations, and then slowly, as in the
-# second. The stage stops after three iterations (the router counts from 0
-# and runs the last one it is given), so that the slice reaches a GDS in
-# about two hours and sign-off counts what is left; a later routing stage
-# on the routed database takes it from there.
-export DETAILED_ROUTE_END_ITERATION = 2
+# The router runs until no violation is left or its iterations end. In the
+# third pass it was stopped after three iterations (13,137, 1,762 and 1,394
+# violations), which left 57 shorts for LVS to find.
 
 # Final netlist
 export PRE_FINAL_REPORT_TCL = $(REPO)/flow/scripts/unique_names.tcl
