@@ -327,3 +327,4 @@ check:
 .PHONY: clean-flow
 clean-flow:
 	rm -rf $(BUILD_DIR)
+include eco/respin.mk

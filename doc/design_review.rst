@@ -128,9 +128,12 @@ Second review
        data. This removes the waiting between slices, but a slice still
        converts such tiles at about half the lane rate, because a block needs
        every plane of its tile in the source ring and the ring holds less
-       than two of them. That part is open.
-     - Bench run large: sustained eight-fragment 8x tiles with the rate
-       figures.
+       than two of them. That part is a stated limit of this release: the
+       specification (Performance) derives the rate from the ring's 128
+       words against the fabric's 64 words in flight plus the tile in
+       conversion.
+     - Bench run large: sustained eight-fragment 8x tiles, 151 cycles a
+       tile (59 B a cycle read, 55 B written).
    * - S2
      - high
      - A surface converted by two descriptors: the plan did not say where a
@@ -228,23 +231,29 @@ both levels were routed to GDS and had a whole sign-off run in both modes.
        the placement records.
      - The slice's outline now divides its synthesized area times the
        measured growth to routing (1.15) by 53%, and it is at 52.8% at
-       global routing in the third pass. The slice's 40,111 synthesized
-       cells against 24,000 planned stay open in the pending list.
+       global routing in the third pass. The specification now plans the
+       sizes that the first synthesis gave at the lowest PIXELS_PER_CYCLE
+       (40,115 cells a slice, 34,359 for the top), which storage sets.
+       Nothing is open.
    * - R9
      - Sign-off ir at both levels, and the early IR run of the engine grid
        (flow/scripts/ir_early.tcl).
-     - Open. Sign-off gives 0.93% on the slice's VDD against 0.5%. On the
-       engine it gives 21.0% on VDD at the south band's top row, whose rail
-       the band's M5 straps miss under the slices' 1 um halo, and 6.6% on
-       VSS in the north-east, where the bump model leaves the top VSS row
-       out, against 2.5%; the engine's average drop is 1%. The early run on
-       the routed engine reads 22.1% on VDD and 1.81% on VSS with the same
-       bumps.
+     - The slice passes: sign-off gives 0.395% on VDD against 0.5% in the
+       closure pass, with a strap pair over the rails beside the west
+       SRAMs. The engine's routed database is still the third pass's, on
+       which sign-off gives 21.0% on VDD at the band's top row and 6.6% on
+       VSS in the north-east against 2.5%. Its grid now reaches that row,
+       its bumps keep every row on both rails, and the early run after the
+       tree reads 1.91% on VDD and 1.89% on VSS with the slices' SRAMs but
+       not their logic. Open until the engine is routed again.
    * - R10
      - Own insertion and skew measure at each level
        (flow/scripts/measure_clocks.tcl) and flat timing across the levels
        (flow/flat_timing.sh), after the clock tree.
-     - Open. The routed slice gives 293.1 ps mean insertion and 31.9 ps
-       skew at the slow corner against 210 and 25. Flat, the engine's
-       registers and the slices' give 629.5 ps and 344.1 ps against 410
-       and 50, and flat timing misses setup by 813 ps and hold by 188 ps.
+     - Open. The routed slice gives 300.2 ps mean insertion and 33.4 ps
+       skew at the slow corner against 210 and 25 (closure pass). Flat,
+       the third pass's engine registers and slices give 629.5 ps and
+       344.1 ps against 410 and 50, and flat timing misses setup by 813 ps
+       and hold by 188 ps. The engine's tree, built in the closure pass
+       from the routed slice's Liberty (271.4 ps), spreads its registers
+       from about 550 to 850 ps at the slow corner.

@@ -256,10 +256,36 @@ Metadata word
      -
      - Reserved, written 0 and ignored on read
 
-The engine writes code 0. A source word with code 2 or 3, or with a fragment
-count above its sample count, sets STATUS.META_ERR. The tile is still
-converted as its fields say, so later tiles keep their places. Code 1 is read
-as code 0.
+The base revision writes code 0. A source word with code 2 or 3, or with a
+fragment count above its sample count, sets STATUS.META_ERR. The tile is
+still converted as its fields say, so later tiles keep their places. Code 1
+is read as code 0.
+
+Codes in the respin
+~~~~~~~~~~~~~~~~~~~
+
+The metal respin writes code 1 into the destination word of every tile whose
+pixels each hold one fragment, which is every tile whose count field is 0,
+in every sample count (2x, 4x and 8x) and both encodings. It writes code 0
+into the word of every other tile. Whether a tile is uniform follows from
+the destination alone (specification, Respin), so a source with several
+fragments can give a uniform tile. Reading is as in the base revision: a
+source word's code 1 is read as code 0, its count field gives the
+fragments, and code 1 with a count above 0 is not flagged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - destination tile
+     - base revision
+     - respin
+   * - one fragment (count 0)
+     - code 0
+     - code 1
+   * - two or more fragments
+     - code 0
+     - code 0
 
 Register map
 ------------
@@ -321,8 +347,17 @@ its IRQ_ENABLE bit, and follows STATUS within one axil_clk cycle.
 
 META_ERR and PTR_ERR are held in the slices under one clear. Writing 1 to
 either bit clears both. PTR_ERR (a sample pointer beyond the source tile's
-fragment count) is reserved in this revision and reads 0. Such pointers are
-read as fragment 0.
+fragment count) is reserved in the base revision and reads 0. Such pointers
+are read as fragment 0.
+
+In the respin PTR_ERR is set when a slice decodes a tile of a run with a
+sample pointer at or beyond the tile's fragment count, in any sample of any
+pixel. It is set before the descriptor that holds the tile finishes, never
+before the word of the mask that holds the pointer has been read, and it
+stays set while the traffic goes on, until a write of 1 to bit 2 or bit 3 or
+a reset of rst_n clears it. The tile and the tiles after it are converted as
+in the base revision. IRQ_ENABLE bit 3 enables the interrupt for it. ID
+reads 0x5352_0100 in both revisions.
 
 Fabric lanes
 ------------
@@ -408,7 +443,8 @@ unknown in simulation.
    * - rst_n alone
      - The core domain returns to idle: the queue, the dispatcher, the
        allocator (running offset 0), the registers and all eight slices.
-       Descriptors and tiles in flight are dropped. The hub's side of the
+       STATUS reads 0 afterwards, META_ERR and PTR_ERR included, since the
+       slices hold them. Descriptors and tiles in flight are dropped. The hub's side of the
        fabric port is reset too and drops this engine's outstanding reads,
        open write bursts and pending responses. The AXI front keeps its
        state, holds awready, wready and arready low while any core chain flop
@@ -417,7 +453,11 @@ unknown in simulation.
    * - axil_rst_n alone
      - The AXI front returns to idle and drops an access that it holds. A
        register access already passed to the core completes in the core, and
-       its response is lost. The core domain and its traffic go on.
+       its response is lost. The core domain and its traffic go on, and the
+       registers keep their values, so a STATUS bit that is set (PTR_ERR in
+       the respin among them) stays set. irq, a register of the AXI front,
+       is low during the reset and follows STATUS again within one axil_clk
+       cycle after the front has left it.
 
 Requests that meet
 ------------------
@@ -551,8 +591,8 @@ on its south edge. rst_n is synchronous at the slice level.
    * - stat_ptr_err
      - out
      - 1
-     - Sticky pointer error, reserved: driven by a kept tie cell in this
-       revision
+     - Sticky: a decoded sample pointer was at or beyond its tile's fragment
+       count (respin). The base revision drives it from a kept tie cell
    * - idle
      - out
      - 1

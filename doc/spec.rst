@@ -152,7 +152,7 @@ keeps at most two fragments, Fd = 2, and in packed 4x encoding the mask is one
 word.
 
 The destination metadata word gets the tile's granted offset, Fd - 1 and
-code 0.
+code 0. In the respin the code is 1 when Fd = 1 (see Respin below).
 
 Destination offsets
 -------------------
@@ -226,11 +226,39 @@ Illegal descriptors are dropped (DESC_ERR) and illegal source metadata words
 are converted as written (META_ERR), as the interface document states. Only
 the metadata words of the tiles that a run converts are checked, not the
 other words of its metadata beat.
-Out-of-range sample pointers are read as fragment 0. The slice keeps the
+Out-of-range sample pointers are read as fragment 0. The base RTL keeps the
 registered out-of-range indication of its decoder (ptr_range_err in
-fmask_dec) as a named net, so that a later revision can make PTR_ERR sticky
-from it with a few spare gates. In this revision the slice's stat_ptr_err is
-driven by a kept tie cell through the top to its register bit.
+fmask_dec) as a named register, so that a later revision can make PTR_ERR
+sticky from it. In the base revision the slice's stat_ptr_err is driven by a
+kept tie cell through the top to its register bit, and PTR_ERR reads 0.
+Nothing reads ptr_range_err in the base, so the flow holds it and its input
+logic through the floorplan's dead-logic removal, and the respin needs only
+the sticky bit and its clear from spare cells.
+
+Respin
+------
+
+The metal respin changes two outcomes at the ports and nothing else. Its
+RTL is the base's with the patches in eco/ (make respin-rtl), and ID reads
+0x5352_0100 in both revisions.
+
+- Uniform tiles. A destination tile whose pixels each hold one fragment,
+  that is every tile with Fd = 1, gets metadata code 1 (uniform), in every
+  sample count and both encodings. Every other tile gets code 0. The base
+  revision writes code 0 for all. The code depends on the destination alone:
+  a three-fragment source whose pixels each point at a fragment of their
+  own, or an 8x pixel whose samples differ only where a 2x destination drops
+  them, gives a uniform tile, and a one-fragment source always does. Only
+  the next stepping's texture unit decodes code 1, and the count field gives
+  the same fragment count in both revisions. meta_enc derives the code from
+  the count that it already holds for each tile.
+- Pointer error. PTR_ERR is set when a slice decodes a tile with a sample
+  pointer at or beyond the tile's fragment count, in any sample of any
+  pixel, and stays set until it is cleared. The slice holds it beside
+  META_ERR, sets it from ptr_range_err and clears it with the same clear, so
+  a write of 1 to STATUS bit 2 or bit 3 clears both, and rst_n clears both.
+  axil_rst_n leaves it set. The tile is converted as in the base revision,
+  its out-of-range pointers read as fragment 0, and the traffic goes on.
 
 Performance
 -----------
@@ -244,11 +272,33 @@ one beat a cycle on each lane, and its sustained workload prints tile_cycles,
 the mean cycles between tile completions in one slice, which must be at most
 40.
 
+A slice keeps the lane busy only while the source ring can hold the tile in
+conversion and the data in flight beside it. A block needs every plane of
+its tile, so a tile stays in the ring until its conversion ends, and the
+fabric needs its latency times the lane rate in flight, 64 words at 64
+cycles and one word a cycle. The lane rate therefore needs
+
+    W + 64 <= 128
+
+for a tile of W words in the 128-word ring. A four-fragment 8x tile
+(W = 36) meets it. An eight-fragment 8x tile (W = 70) does not, and its
+successor's data can only be requested as the ring frees, so such tiles
+come one about every 64 + 70 cycles plus the tail of the conversion, against
+about 76 at the lane rate. The testbench's large workload measures 151
+cycles a tile (59 B a cycle read, 55 B written). This is a stated limit of
+the release: sustained eight-fragment 8x surfaces run at less than half the
+lane rate.
+
 Floorplan
 ---------
 
-Storage sets the slice's size. The slice's outline is derived from its
-synthesized area with every flop counted at the size of the scan flop SDFHx1.
+Storage sets the size of both levels. The first estimates were 24,000 cells
+a slice and 14,000 for the top's own logic. With PIXELS_PER_CYCLE at its
+lowest, the first synthesis gave 40,115 cells (7,016 flops) a slice and
+34,359 cells (11,703 flops) for the top, and these are the planned sizes.
+No function is cut to reach the estimates.
+
+The slice's outline is derived from its synthesized area with every flop counted at the size of the scan flop SDFHx1.
 Spares, taps, the clock tree and repair add cells after the floorplan (15%
 from synthesis to global routing in the second pass), so the cell area is
 multiplied by 1.15, the four SRAMs (1,124 um2) are added and the sum is
@@ -269,9 +319,19 @@ um for the slice above. The band is sized for the lanes' traffic: the hub's
 interleaved pin order spreads every slice's bytes over the whole edge, and in
 the second pass 3,963 nets crossed the engine's middle, 2,243 of them with
 every pin within 40 um of the edge, where an 18 um band offers about 1,180
-horizontal tracks on M2, M4 and M6. The plan has the channels hold only
-repeaters and clock buffers; the top's logic does not fit in the band and
-column alone, so it takes the channels too.
+horizontal tracks on M2, M4 and M6.
+
+The channels hold repeaters, clock buffers, spares, taps and the pipeline
+registers of lanes that pass through them (the registers on the way to each
+slice). The rest of the top's logic stands in the band and the column. The
+band holds fab_dist, fab_coll and the pin registers, 4,621 um2 of cells at
+placement in the third pass, in 36 x 474 um (17,060 um2, 27%). The column
+holds axil_front, regs, desc_queue, dispatcher and the allocator, 1,711 um2
+in 12 x 280 um (3,360 um2, 51%). The seven channels offer about 12,800 um2
+for what they hold. Every register that a south pin loads or drives stands
+under its pin, so that each fabric bit has one long wire, between its pin
+register and its slice. The layout check counts any other cell in a channel
+as a fault.
 
 In the slice, the source SRAMs stand on the west edge, mirrored so that their
 pins face east, and the destination SRAMs on the east edge with their pins

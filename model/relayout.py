@@ -26,6 +26,17 @@ SAMPLE_COUNTS = (2, 4, 8)
 STATUS_DONE = 1 << 0
 STATUS_DESC_ERR = 1 << 1
 STATUS_META_ERR = 1 << 2
+STATUS_PTR_ERR = 1 << 3
+
+# Metadata codes
+CODE_COMPRESSED = 0
+CODE_UNIFORM = 1
+
+# Revisions. The respin writes the uniform code and sets PTR_ERR, which the
+# base revision leaves at code 0 and 0.
+BASE = "base"
+RESPIN = "respin"
+REVISIONS = (BASE, RESPIN)
 
 
 class UnspecifiedInput(ValueError):
@@ -217,6 +228,18 @@ def convert_tile(tile, src_format, dst_format):
     return Tile(pointers, planes)
 
 
+def pointer_out_of_range(tile):
+    """True when any sample pointer of the tile is at or above its fragment count."""
+    return any(pointer >= tile.fragments for pixel in tile.pointers for pointer in pixel)
+
+
+def destination_code(tile, revision):
+    """Code of a converted tile's metadata word: uniform when every pixel holds one fragment."""
+    if revision == RESPIN and tile.fragments == 1:
+        return CODE_UNIFORM
+    return CODE_COMPRESSED
+
+
 # Metadata word
 
 @dataclass(frozen=True)
@@ -323,6 +346,7 @@ class DescriptorResult:
     write_beats: int = 0
     prepass_runs: int = 0
     meta_errors: int = 0
+    pointer_errors: int = 0
     reads: set = field(default_factory=set)
     writes: set = field(default_factory=set)
 
@@ -332,7 +356,10 @@ class Engine:
     # any legal sequence, because a descriptor that reads what an earlier one
     # writes must have wait = 1.
 
-    def __init__(self, memory=None):
+    def __init__(self, memory=None, revision=BASE):
+        if revision not in REVISIONS:
+            raise ValueError(f"unknown revision {revision!r}")
+        self.revision = revision
         self.memory = dict(memory or {})
         self.offset = 0
         self.done_count = 0
@@ -413,6 +440,10 @@ class Engine:
             address = src_surface + metadata.offset
             words = [self.read(address + k, result) for k in range(size)]
             source_tile = tile_from_words(words, src_format, metadata.fragments)
+            if pointer_out_of_range(source_tile):
+                result.pointer_errors += 1
+                if self.revision == RESPIN:
+                    self.status |= STATUS_PTR_ERR
             converted = convert_tile(source_tile, src_format, dst_format)
             dst_words = tile_to_words(converted, dst_format)
 
@@ -422,13 +453,30 @@ class Engine:
                 self.write(dst_surface + base + k, word, 0xFFFF, result)
 
             slot = tile % 4
-            dst_meta |= Metadata(base, converted.fragments - 1, 0).encode() << (32 * slot)
+            code = destination_code(converted, self.revision)
+            dst_meta |= Metadata(base, converted.fragments - 1, code).encode() << (32 * slot)
             strobe |= 0xF << (4 * slot)
             result.write_beats += len(dst_words)
             result.tiles += 1
 
         self.write(dst_surface + run.group, dst_meta, strobe, result)
         result.write_beats += 1
+
+    def write_status(self, value):
+        """A write to STATUS: 1 clears DONE or DESC_ERR, and 1 in either of bits 2 and 3 clears both."""
+        clear = value & (STATUS_DONE | STATUS_DESC_ERR)
+        if value & (STATUS_META_ERR | STATUS_PTR_ERR):
+            clear |= STATUS_META_ERR | STATUS_PTR_ERR
+        self.status &= ~clear
+
+    def core_reset(self):
+        """rst_n: the registers and the slices' status bits return to 0."""
+        self.offset = 0
+        self.done_count = 0
+        self.status = 0
+
+    def axil_reset(self):
+        """axil_rst_n resets the AXI front alone, so every register keeps its value."""
 
     def registers(self):
         return {"DONE_COUNT": self.done_count,

@@ -583,3 +583,183 @@ def test_window_check():
     case.add(src_base=0, dst_base=64, first_tile=0, tile_count=1, src_format=0, dst_format=0, dst_start=1)
     with pytest.raises(AssertionError, match="window"):
         case.run()
+
+
+# Respin: uniform-tile code and PTR_ERR
+
+RESPIN_DIR = CASE_DIR / "respin"
+
+
+def one_run(tiles, src_format, dst_format, revision):
+    memory = {}
+    place(memory, 0, src_format, 0, tiles, 0x10)
+    engine = model.Engine(memory, revision)
+    result = engine.submit(descriptor(tile_count=len(tiles), src_format=src_format.encode(),
+                                      dst_format=dst_format.encode()))
+    words = engine.memory[1 << 12]
+    codes = [Metadata.decode(words >> (32 * slot) & 0xFFFFFFFF) for slot in range(len(tiles))]
+    return engine, result, codes
+
+
+def test_unknown_revision_is_refused():
+    with pytest.raises(ValueError):
+        model.Engine({}, "stepping")
+
+
+@pytest.mark.parametrize("source, destination", PAIRS)
+@pytest.mark.parametrize("encoding", model.ENCODINGS)
+def test_uniform_code_in_every_sample_count(source, destination, encoding):
+    rng = random.Random(source * 10 + destination + encoding)
+    src_format = Format.make(source, encoding, model.QUADS)
+    dst_format = Format.make(destination, 1 - encoding, model.ROWS)
+    one_each = gen_cases.one_fragment_tile(rng, source, source)
+    two = gen_cases.one_fragment_tile(rng, source, 2)
+    two.pointers[5] = [0] * (source // 2) + [1] * (source // 2)
+    tiles = [uniform_tile(source, 1), one_each, two]
+
+    engine, _, words = one_run(tiles, src_format, dst_format, model.RESPIN)
+    assert [(w.count, w.code) for w in words] == [(0, 1), (0, 1), (1, 0)]
+    _, _, base_words = one_run(tiles, src_format, dst_format, model.BASE)
+    assert [w.code for w in base_words] == [0, 0, 0]
+    assert [w.count for w in base_words] == [w.count for w in words]
+    assert engine.status & model.STATUS_PTR_ERR == 0
+
+
+def test_uniform_code_follows_the_destination():
+    # 8x pixels that differ only in samples that a 2x destination drops
+    rng = random.Random(11)
+    tile = gen_cases.one_fragment_tile(rng, 8, 2, kept={0, 4})
+    tile.pointers[0] = [0, 1, 1, 1, 0, 1, 1, 1]
+    src_format = Format.make(8, model.PACKED, model.ROWS)
+    _, _, words = one_run([tile], src_format, Format.make(2, model.PACKED, model.ROWS), model.RESPIN)
+    assert (words[0].count, words[0].code) == (0, 1)
+    _, _, words = one_run([tile], src_format, Format.make(8, model.PACKED, model.ROWS), model.RESPIN)
+    assert (words[0].count, words[0].code) == (1, 0)
+
+
+def test_source_code_one_is_read_as_code_zero():
+    fmt = Format.make(4, model.PACKED, model.ROWS)
+    tile = uniform_tile(4, 2)
+    tile.pointers[3] = [0, 1, 1, 0]
+    memory = {}
+    place(memory, 0, fmt, 0, [tile], 0x10)
+    memory[0] |= 1 << 27
+    engine = model.Engine(memory, model.RESPIN)
+    engine.submit(descriptor(src_format=fmt.encode(), dst_format=fmt.encode()))
+    assert engine.status == model.STATUS_DONE
+    assert Metadata.decode(engine.memory[1 << 12] & 0xFFFFFFFF) == Metadata(0x100, 1, 0)
+
+
+def test_pointer_error_by_revision():
+    fmt = Format.make(4, model.PACKED, model.ROWS)
+    tile = uniform_tile(4, 3, pointer=1)
+    tile.pointers[7] = [1, 3, 1, 1]
+    clean = uniform_tile(4, 3, pointer=2)
+    base, base_result, _ = one_run([clean, tile, clean], fmt, fmt, model.BASE)
+    respin, respin_result, _ = one_run([clean, tile, clean], fmt, fmt, model.RESPIN)
+    assert base.status == model.STATUS_DONE
+    assert respin.status == model.STATUS_DONE | model.STATUS_PTR_ERR
+    assert base_result.pointer_errors == respin_result.pointer_errors == 1
+
+    # the tile is converted as in the base, pointer 3 read as fragment 0
+    assert respin.offset == base.offset
+    data = [address for address in base.memory if address != 1 << 12]
+    assert all(respin.memory[address] == base.memory[address] for address in data)
+
+
+def test_pointer_error_counts_every_source_sample():
+    # sample 1 of an 8x pixel, which a 2x destination never reads
+    fmt = Format.make(8, model.FIXED, model.BLOCKS)
+    tile = uniform_tile(8, 5, pointer=4)
+    tile.pointers[30][1] = 6
+    engine, _, _ = one_run([tile], fmt, Format.make(2, model.PACKED, model.ROWS), model.RESPIN)
+    assert engine.status & model.STATUS_PTR_ERR
+
+
+@pytest.mark.parametrize("encoding, fragments, can_err", [
+    (model.PACKED, 1, False), (model.PACKED, 2, False), (model.PACKED, 3, True), (model.PACKED, 4, False),
+    (model.PACKED, 5, True), (model.PACKED, 8, False), (model.FIXED, 1, True), (model.FIXED, 8, False),
+])
+def test_pointer_error_needs_a_code_at_or_beyond_the_count(encoding, fragments, can_err):
+    fmt = Format.make(8, encoding, model.ROWS)
+    width = model.pointer_width(encoding, 8, fragments)
+    tile = uniform_tile(8, fragments)
+    tile.pointers[0] = [(1 << width) - 1] * 8
+    engine, _, _ = one_run([tile], fmt, fmt, model.RESPIN)
+    assert bool(engine.status & model.STATUS_PTR_ERR) == can_err
+
+
+def test_status_clears_and_resets():
+    fmt = Format.make(4, model.PACKED, model.ROWS)
+    tile = uniform_tile(4, 3)
+    tile.pointers[0] = [3, 0, 0, 0]
+    engine, _, _ = one_run([tile], fmt, fmt, model.RESPIN)
+    assert engine.status == model.STATUS_DONE | model.STATUS_PTR_ERR
+
+    engine.write_status(model.STATUS_DONE | model.STATUS_DESC_ERR)
+    assert engine.status == model.STATUS_PTR_ERR
+    engine.axil_reset()
+    assert engine.status == model.STATUS_PTR_ERR
+    engine.write_status(model.STATUS_PTR_ERR)
+    assert engine.status == 0
+
+    engine.status = model.STATUS_PTR_ERR | model.STATUS_META_ERR
+    engine.write_status(model.STATUS_META_ERR)
+    assert engine.status == 0
+    engine.status = model.STATUS_PTR_ERR | model.STATUS_DONE
+    engine.core_reset()
+    assert engine.registers() == {"DONE_COUNT": 0, "DST_OFFSET": 0, "STATUS": 0}
+
+
+def case_file(name, suffix):
+    respin = RESPIN_DIR / f"{name}.{suffix}"
+    return respin if respin.exists() else CASE_DIR / f"{name}.{suffix}"
+
+
+RESPIN_CASE_NAMES = CASE_NAMES + [build.__name__.removeprefix("case_") for build in gen_cases.RESPIN_CASES]
+
+
+def test_respin_cases_are_current(tmp_path):
+    gen_cases.write_all(tmp_path, model.RESPIN)
+    made = sorted(path.name for path in tmp_path.iterdir())
+    committed = sorted(path.name for path in RESPIN_DIR.iterdir() if path.suffix in (".mem", ".desc", ".exp", ".chk"))
+    assert made == committed
+    for name in made:
+        assert (tmp_path / name).read_bytes() == (RESPIN_DIR / name).read_bytes(), f"respin/{name} is stale"
+
+
+@pytest.mark.parametrize("name", RESPIN_CASE_NAMES)
+def test_respin_case_files_replay(name):
+    for suffix in ("mem", "desc", "exp", "chk"):
+        first = case_file(name, suffix).read_text().splitlines()[0]
+        assert first.startswith("// generated by model/gen_cases.py")
+
+    memory = read_image(case_file(name, "mem"))
+    descriptors = read_words(case_file(name, "desc"), 32)
+    check = read_words(case_file(name, "chk"), 8)
+    engine = model.Engine(memory, model.RESPIN)
+    for value in descriptors:
+        engine.submit(Descriptor.decode(value))
+    assert {a: v for a, v in engine.memory.items() if v} == read_image(case_file(name, "exp"))
+    assert check[1:7] == [engine.done_count, engine.offset, engine.status & 0xF,
+                          engine.tiles, engine.read_beats, engine.write_beats]
+
+
+def test_respin_keeps_the_base_inputs():
+    # the respin folder holds no input of a base case, only what the respin expects
+    for name in CASE_NAMES:
+        assert not (RESPIN_DIR / f"{name}.mem").exists()
+        assert not (RESPIN_DIR / f"{name}.desc").exists()
+
+
+def test_uniform_case_contents():
+    engine = gen_cases.case_uniform().run(model.RESPIN)
+    assert engine.status & model.STATUS_PTR_ERR
+    codes = {}
+    for result in engine.results:
+        entry = result.descriptor
+        samples = Format.decode(entry.dst_format).samples
+        for tile in range(entry.first_tile, entry.first_tile + entry.tile_count):
+            word = engine.memory[(entry.dst_base << 12) + tile // 4] >> (32 * (tile % 4)) & 0xFFFFFFFF
+            codes.setdefault(samples, set()).add(Metadata.decode(word).code)
+    assert codes == {2: {0, 1}, 4: {0, 1}, 8: {0, 1}}

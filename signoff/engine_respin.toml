@@ -1,0 +1,122 @@
+# Metal-only respin of the engine, on the base's locked limits. The RTL and
+# bench are the base's with the patches of eco/ applied to a copy under
+# build/respin (make respin-rtl). The respin changes only the slices, so the
+# top's own netlist stays as the base's too.
+include = ["signoff/engine.limits.toml", "constraints/engine_bumps.toml"]
+design = "build/respin/relayout_engine.json"
+
+# About 206,000 cells flat with the slices' views
+patience = 4
+
+# Written by the respin's ECO
+[files]
+synth = "build/respin/engine/1_2_yosys.v"
+odb = "build/respin/engine/6_final.odb"
+gds = "build/respin/engine/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/relayout_engine.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/relayout_engine.sdc"]
+
+# The kit's own model of this SRAM has other ports than its LEF and Liberty.
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+# The respin's slice, views written from its ECO database
+[[macro]]
+name = "relayout_slice"
+lef = "build/respin/slice/relayout_slice.lef"
+gds = "build/respin/slice/6_final.gds"
+lib = { slow = "build/respin/slice/relayout_slice_SS.lib", typical = "build/respin/slice/relayout_slice_TT.lib", fast = "build/respin/slice/relayout_slice_FF.lib" }
+
+# Asynchronous resets
+# Shift mode only shifts the chains and is not searched for crossings.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axil_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each into the two-flop synchronizer of its domain's reset chain"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after floorplan, and the chains are stitched after placement"
+
+# Register interface
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp[0]", "axil_rresp[0]"]
+reason = "responses are OKAY or SLVERR only, so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "axil_awaddr[0]",
+  "axil_awaddr[1]",
+  "axil_araddr[0]",
+  "axil_araddr[1]",
+  "axil_wstrb[1]",
+  "axil_wstrb[2]",
+  "axil_wstrb[3]",
+  "axil_wdata[4]",
+  "axil_wdata[5]",
+  "axil_wdata[6]",
+  "axil_wdata[7]",
+  "axil_wdata[8]",
+  "axil_wdata[9]",
+  "axil_wdata[10]",
+  "axil_wdata[11]",
+  "axil_wdata[12]",
+  "axil_wdata[13]",
+  "axil_wdata[14]",
+  "axil_wdata[15]",
+  "axil_wdata[16]",
+  "axil_wdata[17]",
+  "axil_wdata[18]",
+  "axil_wdata[19]",
+  "axil_wdata[20]",
+  "axil_wdata[21]",
+  "axil_wdata[22]",
+  "axil_wdata[23]",
+  "axil_wdata[24]",
+  "axil_wdata[25]",
+  "axil_wdata[26]",
+  "axil_wdata[27]",
+  "axil_wdata[28]",
+  "axil_wdata[29]",
+  "axil_wdata[30]",
+  "axil_wdata[31]",
+]
+reason = "address bits 1 and 0 are ignored, and no register has a writable bit above bit 3, so write data bits 31 to 4 and the strobes of bytes 1 to 3 are not read (register map)"
+
+# Against the base's routed engine. Placement, the clock tree and every layer
+# through M1 stay as they are, so no instance is added, moved or resized.
+# The tool counts a V1 via's M1 enclosure as an M1 shape, so a new via onto a
+# cell's M1 pin shows as a change of M1: such vias of the ECO's nets need
+# except, with their reason.
+[frozen]
+start = "build/engine/6_final.odb"
+keep = ["placement", "clock_tree", "base_layers", "ports", "netlist", "pins", "pin_order", "outline"]
+layers = ["V0", "M1"]
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
