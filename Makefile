@@ -164,10 +164,10 @@ $(ENGINE_RESULTS)/3_3_place_gp.odb: $(ENGINE_RESULTS)/2_floorplan.odb flow/engin
 	$(call orfs,engine,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 
 $(ENGINE_RESULTS)/3_place.odb: $(ENGINE_RESULTS)/3_3_place_gp.odb flow/scripts/place_repair.tcl flow/engine/evict_macros.tcl \
-		flow/engine/open_channels.tcl
+		flow/engine/post_resize.tcl flow/engine/open_channels.tcl
 	$(call orfs,engine,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 
-$(ENGINE_RESULTS)/4_cts.odb: $(ENGINE_RESULTS)/3_place.odb flow/engine/cts.mk flow/engine/pre_cts.tcl flow/clock_tree.mk flow/scripts/cts_wires.tcl \
+$(ENGINE_RESULTS)/4_cts.odb: $(ENGINE_RESULTS)/3_place.odb flow/engine/cts.mk flow/clock_tree.mk flow/scripts/cts_wires.tcl \
 		flow/scripts/cts_repair.tcl flow/scripts/clock_balance.tcl flow/scripts/clock_align.tcl flow/scripts/clock_trunk.tcl flow/scripts/clock_gate_split.tcl flow/scripts/scan_reorder.tcl
 	$(call orfs,engine,do-cts)
 
@@ -300,11 +300,13 @@ slice-image engine-image: %-image:
 		RUN_LOG_NAME_STEM=image_$(CHECK_STAGE) CHECK_STAGE=$(CHECK_STAGE) \
 		IMAGE_FILE=$(CURDIR)/$(BUILD_DIR)/$*/$*_$(CHECK_STAGE).png)
 
-# Congestion map of a level at global routing
+# Congestion map of a level at global routing, drawn over the database of
+# CONGESTION_STAGE (the tree's, while global routing's is not yet written)
+CONGESTION_STAGE ?= 5_1_grt
 .PHONY: slice-congestion-image engine-congestion-image
 slice-congestion-image engine-congestion-image: %-congestion-image:
 	$(call orfs,$*,run,RUN_SCRIPT=$(CURDIR)/flow/scripts/save_image.tcl \
-		RUN_LOG_NAME_STEM=congestion_image CHECK_STAGE=5_1_grt IMAGE_VIEW=congestion \
+		RUN_LOG_NAME_STEM=congestion_image CHECK_STAGE=$(CONGESTION_STAGE) IMAGE_VIEW=congestion \
 		IMAGE_FILE=$(CURDIR)/$(BUILD_DIR)/$*/$*_5_1_grt_congestion.png)
 
 .PHONY: ci-slice

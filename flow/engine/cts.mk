@@ -1,9 +1,6 @@
 # relayout_engine: clock tree
 include $(REPO)/flow/clock_tree.mk
 
-# The channels open to placement here (engine/open_channels.tcl)
-export PRE_CTS_TCL = $(REPO)/flow/engine/pre_cts.tcl
-
 # The slices' own trees lie behind their clk pins, so leaf padding leaves
 # them out.
 export CLOCK_PAD_SKIP = relayout_slice

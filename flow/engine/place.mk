@@ -11,7 +11,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1
 export PRE_GLOBAL_PLACE_TCL = $(REPO)/flow/engine/global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(REPO)/flow/engine/post_global_place.tcl
-export POST_RESIZE_TCL = $(REPO)/flow/engine/evict_macros.tcl
+export POST_RESIZE_TCL = $(REPO)/flow/engine/post_resize.tcl
 
 export POST_DETAIL_PLACE_TCL = $(REPO)/flow/scripts/place_repair.tcl
 

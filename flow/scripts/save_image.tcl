@@ -2,10 +2,9 @@
 
 read_db $::env(RESULTS_DIR)/$::env(CHECK_STAGE).odb
 
-# IMAGE_VIEW=congestion marks global routing's overflowing cells, which the
-# router keeps in the database as markers, over the cells and without the
-# wires. The congestion heat map needs the router's own data, which a saved
-# database lacks.
+# IMAGE_VIEW=congestion marks global routing's overflowing cells from its
+# congestion report, over the cells and without the wires. The congestion
+# heat map needs the router's own data, which a saved database lacks.
 set view [expr {[info exists ::env(IMAGE_VIEW)] ? $::env(IMAGE_VIEW) : "layout"}]
 
 proc layout_image {view} {
@@ -23,10 +22,11 @@ proc layout_image {view} {
   if {$view eq "congestion"} {
     gui::set_display_controls "Nets/*" visible false
     gui::set_display_controls "Instances/Physical/*" visible false
-    set markers [[ord::get_db_block] findMarkerCategory "Global route"]
-    if {$markers eq "NULL"} {
-      error "save_image: the database holds no global routing markers"
+    set report $::env(REPORTS_DIR)/congestion.rpt
+    if {![file exists $report]} {
+      error "save_image: no congestion report $report"
     }
+    set markers [odb::dbMarkerCategory_fromTR [[ord::get_db] getChip] "Congestion" $report]
     gui::select_marker_category $markers
   }
   save_image -resolution [expr {$height / 2000.0}] $::env(IMAGE_FILE)
