@@ -141,6 +141,52 @@ left out.
      - 67,713 with taps
      - 9,374.6, with slices
 
+   * - slice closure pass
+     - b10d3aa
+     - routed, sign-off
+     - +19.3
+     - 0
+     - hold +2.7
+     - 0 overflow; 0 violations after seven detailed-routing iterations;
+       SIGNOFF PASS, DRC and LVS clean
+     - 47,410 with taps
+     - 6,436.9, 53.4%
+   * - engine closure run 1
+     - b10d3aa
+     - clock tree
+     - -247.6
+     - -91,793
+     - hold +7.8
+     - 21,199 overflow after five global-routing iterations (stopped)
+     -
+     -
+   * - engine closure run 1, tree with insertion delay (scratch)
+     - b10d3aa
+     - clock tree
+     - -246.3
+     - -56,466
+     - hold +4.7
+     - not routed
+     -
+     -
+   * - engine closure run 2
+     - b10d3aa
+     - global route
+     - -82.4 after the tree
+     - -7,639
+     - hold -13.6
+     - 3,637 overflow after 20 global-routing iterations
+     - 75,243 after the tree
+     - 9,909.3 after the tree
+   * - engine closure run 3 (scratch variant)
+     - b10d3aa
+     - global route, stopped
+     - -297.9 after the tree
+     - -9,527
+     - hold -0.5
+     - 38,826 overflow after five global-routing iterations (stopped)
+     -
+     -
 Records:
 
 - first_synthesis.rst: cell and flop counts at the first synthesis, the
@@ -154,5 +200,9 @@ Records:
   tree in parts and its global routing, in the second run of the full pass.
 - third_pass.rst: both levels from synthesis to GDS on the frozen RTL, the
   whole sign-off runs, the project's own checks and flat timing.
+- closure_pass.rst: the closure round: the slice signed off, and the
+  engine's pin registers, tree, grid and bumps, judged to global routing.
+- respin_rtl.rst: the metal respin's RTL and testbench patches, the
+  model's respin revision and the function runs on the respin.
 - signoff.csv: the main figures of the last whole sign-off run of each
   level, written by sign-off's --record.

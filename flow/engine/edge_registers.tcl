@@ -91,41 +91,6 @@ set ::edge_registers {}
 set placed [place_rows $edge [expr {[$core yMin] + $row_height}] $row_height $edge_rows]
 puts "Edge registers: $placed pin registers under their pins in $edge_rows rows"
 
-# Write FIFO entries under their pins
-# Each lane's four-entry skid FIFO is cut into quarters, but a quarter's
-# four bytes lie in four pin groups about 30 um apart. Left to the placer,
-# a quarter's entries gathered between its groups, and every bit then had
-# a long net into its entries and another out to its pin register; the
-# global routing overflow after the third pass's fix stayed in the middle
-# of the band, on fab_coll's nets. Each entry flop goes in the rows above
-# the pin registers, under the pin of its bit, so that the one long net of a
-# bit runs from the slice to its four entries.
-set fifo_rows 20
-set fifo {}
-foreach inst [$block getInsts] {
-  set name [string map {\\ {}} [$inst getName]]
-  if {![regexp {^u_fab_coll/g_lane\[(\d)\]\.g_quarter\[(\d)\]\.g_entry\[\d\]\.beat\[(\d+)\]} $name -> lane quarter bit]} {
-    continue
-  }
-  set byte [expr {$bit / 9}]
-  if {$bit % 9 == 8} {
-    set pin "fab_wr_strb\[[expr {16 * $lane + 4 * $quarter + $byte}]\]"
-  } else {
-    set pin "fab_wr_data\[[expr {128 * $lane + 32 * $quarter + 8 * $byte + $bit % 9}]\]"
-  }
-  set port [$block findBTerm $pin]
-  if {$port eq "NULL"} {
-    error "edge_registers: no port $pin for [$inst getName]"
-  }
-  set box [$port getBBox]
-  lappend fifo [list [expr {([$box xMin] + [$box xMax]) / 2}] $inst]
-}
-if {[llength $fifo] != 4608} {
-  error "edge_registers: [llength $fifo] write FIFO entry flops, expected 4608"
-}
-set placed [place_rows $fifo [expr {[$core yMin] + (1 + $edge_rows) * $row_height}] $row_height $fifo_rows]
-puts "Edge registers: $placed write FIFO entry flops under their pins in $fifo_rows rows"
-
 # Registers on the way to each slice
 # g_slice_port holds each slice's reset, run word and base, and is meant to
 # stand beside the slice's pins: in the south band under a south slice, in
