@@ -330,3 +330,4 @@ check:
 clean-flow:
 	rm -rf $(BUILD_DIR)
 include eco/respin.mk
+include flow/handoff.mk

@@ -134,7 +134,7 @@ access point. A tie whose load the ECO takes keeps a net of its own with
 no wire, so that the netlist still holds it.
 
 ECO_AVOID_SPARES leaves out spares whose pins the base's wires block: on
-the slice of 21 December the ECO's net on spare_r1c5_and2x2_4's output kept
+the closure pass's slice the ECO's net on spare_r1c5_and2x2_4's output kept
 a short with u_meta_enc/_011_ through 20 iterations. Other settings are
 ECO_CHANGES (both by default), ECO_WINDOW_MARGIN (10 um around the touched
 nets' pins), ECO_ROUTE_END_ITERATION (20) and ECO_THREADS (2).

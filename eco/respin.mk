@@ -97,7 +97,7 @@ ECO_WINDOW_MARGIN ?= 10
 ECO_ROUTE_END_ITERATION ?= 20
 
 # Spares left out. The base's wires that stay in place can leave no clean
-# access to a spare's pin: on the slice of 21 December, u_meta_enc/_011_
+# access to a spare's pin: on the closure pass's slice, u_meta_enc/_011_
 # runs on M2 across the output of spare_r1c5_and2x2_4, and the ECO's net
 # on that pin kept a short with it through 20 iterations.
 ECO_AVOID_SPARES ?= spare_r1c5_and2x2_4

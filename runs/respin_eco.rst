@@ -65,7 +65,7 @@ among them 19 shorts with nets it did not move. The stage now holds every
 other net as fixed shapes in a scratch copy, where the router took three or
 four iterations to reach no violation on the previous base.
 
-On the slice of 21 December the first run ended with one violation after
+On the closure pass's slice the first run ended with one violation after
 20 iterations:
 
 ::
@@ -215,7 +215,7 @@ The same 235 registers (meta_enc's beat_data and beat_strobe, six of
 req_gen's registers and four unnamed ones of tile_ctl) also differ between
 that slice without the ECO and the respin synthesis, together with the
 four lane_data bits of the code, which the ECO clears. Their cause was not
-found. On the slice of 21 December the check passes.
+found. On the closure pass's slice the check passes.
 
 Not run
 -------
