@@ -221,10 +221,12 @@ Not done or not checked
   layout checks on a routed database) ran again. The engine's sign-off
   figures stay the third pass's, and so do its rows in signoff/pending.
 - Run 2's repair after global routing (repair_design with the global
-  routes' parasitics) was still running when the round ended, past 30,000
-  of 68,786 nets after 45 minutes, so the fix for its DPL-0036 stop (cells
-  moved off the slices before each legalisation) is not yet seen at that
-  stage. It is seen at resizing (3,325 and 3,488 cells moved, no stop).
+  routes' parasitics) was still running when the round ended, past 54,000
+  of 68,786 nets after 75 minutes and slowing, so the fix for its DPL-0036
+  stop (cells moved off the slices before each legalisation) is not yet
+  seen at that stage. It is seen at resizing (3,325 and 3,488 cells moved,
+  no stop). A repair that long needs its own look before the engine's next
+  run.
 - The slice's tree was not brought to the plan, and the plan's figures were
   not changed.
 - ``make signoff`` from a clean checkout was not run on this flow.
