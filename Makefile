@@ -177,9 +177,12 @@ $(ENGINE_RESULTS)/4_cts.odb: $(ENGINE_RESULTS)/3_place.odb flow/engine/cts.mk fl
 # routing's result depends on the thread count, so the count is fixed here.
 ENGINE_ROUTE_CORES := 14
 
+# Global routing, then repair in a session of its own (engine/route_repair.tcl)
 $(ENGINE_RESULTS)/5_1_grt.odb: $(ENGINE_RESULTS)/4_cts.odb flow/engine/route.mk flow/scripts/route_layers.tcl \
-		flow/engine/global_route.tcl flow/engine/evict_macros.tcl flow/engine/centroid.tcl
+		flow/engine/global_route.tcl flow/engine/route_repair.tcl flow/engine/evict_macros.tcl flow/engine/centroid.tcl
 	$(call orfs,engine,do-5_1_grt,NUM_CORES=$(ENGINE_ROUTE_CORES))
+	$(call orfs,engine,run,RUN_SCRIPT=$(CURDIR)/flow/engine/route_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair \
+		NUM_CORES=$(ENGINE_ROUTE_CORES))
 
 $(ENGINE_RESULTS)/5_route.odb: $(ENGINE_RESULTS)/5_1_grt.odb
 	$(call orfs,engine,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,NUM_CORES=$(ENGINE_ROUTE_CORES))

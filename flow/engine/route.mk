@@ -6,16 +6,26 @@
 # M2, M4 and M6 in the band and on M6 alone over the slices. The platform's
 # uniform adjustment of 0.25 takes a quarter of M6, whose long straight
 # wires need no room for pin access, so M4 to M7 are derated less than the
-# cell rows' M2 and M3.
+# cell rows' M2 and M3. M6 and M7 keep every track, because over the slices
+# the router already halves M6 as a layer above their M5 obstruction. With
+# 0.15 on M4 and 0.05 on M6 and M7, closure run 10 ended with 37 of overflow
+# (single tracks at the band's M5 via stacks and in one M6 row over slice
+# 1), and its long nets and clock nets took detours of several times their
+# span. With 0.10 on M4 and none above M5, run 19 had no overflow after 13
+# iterations in 14 minutes, 8% less wire (1.58 m against 1.72 m) and -35.1 ps
+# before repair against -282.0 ps.
 export PRE_GLOBAL_ROUTE_TCL = $(REPO)/flow/engine/global_route.tcl
 export REPO_DIR = $(REPO)
-export ROUTE_LAYER_ADJUSTMENTS = M2 0.3 M3 0.3 M4 0.15 M5 0.15 M6 0.05 M7 0.05
+export ROUTE_LAYER_ADJUSTMENTS = M2 0.3 M3 0.3 M4 0.1 M5 0.15 M6 0 M7 0
 # The clock tree's non-default rules come off before global routing
 # (scripts/route_layers.tcl gives the reason).
 export ROUTE_CLOCK_NDR_OFF = 1
 # Repair after global routing
-# Repair runs with the global routes' parasitics. Its buffers that land over
-# a slice are moved off it before legalisation (engine/global_route.tcl).
+# The stage itself does not repair (SKIP_INCREMENTAL_REPAIR). Repair runs in
+# a session of its own, engine/route_repair.tcl, which gives the reason.
+# Buffers that land over a slice are moved off it before legalisation
+# (engine/global_route.tcl).
+export SKIP_INCREMENTAL_REPAIR = 1
 export ROUTE_ALLOW_CONGESTION = 1
 # No antenna repair after global routing. The platform has no antenna diode
 # (GRT-0246) and the repair found no violation, but with overflow left the
@@ -29,7 +39,15 @@ export SKIP_ANTENNA_REPAIR = 1
 # (closure run 6). Forty took it to 20 in 1 h 56 min, with 10% more wire
 # (2.00 m of global routes against 1.82 m, run 7), so the stage stays at
 # twenty.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -verbose -allow_congestion
+#
+# The 5% of nets with the least slack go first in the extra iterations, and
+# the router weighs each layer's resistance. On run 8's tree that took the
+# worst slack with the global routes' parasitics, before repair, from -530.1
+# to -282.0 ps and the total from -58.4 to -31.7 ns, for 37 of overflow
+# against 28 (closure run 10).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -verbose -allow_congestion \
+  -critical_nets_percentage 5
+export ENABLE_RESISTANCE_AWARE = 1
 
 # Detailed routing
 # The router runs until no violation is left or its iterations end. It is
