@@ -224,6 +224,33 @@ left out.
      - 20 overflow after 40 iterations (1 h 56 min)
      -
      -
+   * - engine closure run 10, critical nets first
+     - b10d3aa
+     - global route, no repair
+     - -282.0 at the global routes, before repair
+     - -31,672
+     -
+     - 37 overflow after 20 global-routing iterations
+     -
+     -
+   * - engine closure run 15, clock nets on M5 to M7
+     - b10d3aa
+     - global route, no repair
+     - -252.2 at the global routes, before repair
+     -
+     - hold -205.2
+     - 648 overflow after 20 global-routing iterations
+     -
+     -
+   * - engine closure run 19, no adjustment on M6 and M7
+     - b10d3aa
+     - global route and its repair
+     - -35.1 before repair, -21.7 after
+     - -44
+     - hold +8.0 after repair
+     - 0 overflow after 13 global-routing iterations
+     -
+     -
 
 Records:
 
@@ -242,6 +269,8 @@ Records:
   engine's pin registers, tree, grid and bumps, judged to global routing.
 - closure_round2.rst: the engine's 48 um band, clock regions and long wires
   into the slices, judged to global routing.
+- closure_round3.rst: the engine's global routing without overflow or
+  detours, its repair in a session of its own, and detailed routing.
 - respin_rtl.rst: the metal respin's RTL and testbench patches, the
   model's respin revision and the function runs on the respin.
 - signoff.csv: the main figures of the last whole sign-off run of each
