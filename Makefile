@@ -176,6 +176,8 @@ $(ENGINE_RESULTS)/4_cts.odb: $(ENGINE_RESULTS)/3_place.odb flow/engine/cts.mk fl
 # over long before, so it takes 14 of the machine's 15 cores. Detailed
 # routing's result depends on the thread count, so the count is fixed here.
 ENGINE_ROUTE_CORES := 14
+# New starts of the routing ECO after DRT-1231 (engine/route_eco.tcl)
+ROUTE_ECO_RETRIES := 8
 
 # Global routing, then repair in a session of its own (engine/route_repair.tcl)
 $(ENGINE_RESULTS)/5_1_grt.odb: $(ENGINE_RESULTS)/4_cts.odb flow/engine/route.mk flow/scripts/route_layers.tcl \
@@ -184,8 +186,17 @@ $(ENGINE_RESULTS)/5_1_grt.odb: $(ENGINE_RESULTS)/4_cts.odb flow/engine/route.mk 
 	$(call orfs,engine,run,RUN_SCRIPT=$(CURDIR)/flow/engine/route_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair \
 		NUM_CORES=$(ENGINE_ROUTE_CORES))
 
-$(ENGINE_RESULTS)/5_route.odb: $(ENGINE_RESULTS)/5_1_grt.odb
-	$(call orfs,engine,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,NUM_CORES=$(ENGINE_ROUTE_CORES))
+# Detailed routing, then the ECO for what it leaves (engine/route_eco.tcl)
+$(ENGINE_RESULTS)/5_route.odb: $(ENGINE_RESULTS)/5_1_grt.odb flow/engine/route_eco.tcl
+	$(call orfs,engine,do-5_2_route,NUM_CORES=$(ENGINE_ROUTE_CORES))
+	rm -f $(ENGINE_RESULTS)/5_2_route_eco_nets.txt
+	for start in $$(seq 0 $(ROUTE_ECO_RETRIES)); do \
+		$(call orfs,engine,run,RUN_SCRIPT=$(CURDIR)/flow/engine/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco \
+			NUM_CORES=$(ENGINE_ROUTE_CORES)) && break; \
+		grep -q 'DRT-1231' $(subst /results/,/logs/,$(ENGINE_RESULTS))/5_2_route_eco_router.log || exit 1; \
+		test $$start -lt $(ROUTE_ECO_RETRIES) || exit 1; \
+	done
+	$(call orfs,engine,do-5_3_fillcell do-5_route do-5_route.sdc,NUM_CORES=$(ENGINE_ROUTE_CORES))
 
 $(ENGINE_RESULTS)/6_final.odb: $(ENGINE_RESULTS)/5_route.odb flow/scripts/unique_names.tcl $(SLICE_RESULTS)/6_final.odb
 	$(call orfs,engine,do-finish do-gds)

@@ -251,6 +251,15 @@ left out.
      - 0 overflow after 13 global-routing iterations
      -
      -
+   * - engine closure run 19, detailed routing
+     - b10d3aa
+     - detailed route (19 iterations)
+     -
+     -
+     -
+     - 21 violations, at the south edge's port pins
+     -
+     -
 
 Records:
 
@@ -271,6 +280,8 @@ Records:
   into the slices, judged to global routing.
 - closure_round3.rst: the engine's global routing without overflow or
   detours, its repair in a session of its own, and detailed routing.
+- closure_round4.rst: the engine's detailed routing of run 19, where its
+  last violations lie, and the ECO stage for them.
 - respin_rtl.rst: the metal respin's RTL and testbench patches, the
   model's respin revision and the function runs on the respin.
 - signoff.csv: the main figures of the last whole sign-off run of each

@@ -50,8 +50,19 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_ste
 export ENABLE_RESISTANCE_AWARE = 1
 
 # Detailed routing
-# The router runs until no violation is left or its iterations end. It is
-# started only on a global routing without overflow.
+# Started only on a global routing without overflow. On closure run 19 the
+# router went from 56,730 violations after iteration 0 to 89 after 12, 18
+# after 18 and 11 after 29, and then held 11 to iteration 43, all at the
+# south edge where two supply straps stand among the port pins (engine/
+# route_eco.tcl gives the detail). Iterations 13 to 43 took up to 28
+# minutes each, and single-threaded for most of that. The router stops
+# after 19 iterations, and the ECO stage, route_eco.tcl, takes what is left:
+# it rips up the nets in each violation and the supply via stack that they
+# meet, and routes them again in at most ROUTE_ECO_END_ITERATION
+# iterations. The Makefile starts it again when the router stops on a pin
+# without an access point (DRT-1231).
+export DETAILED_ROUTE_END_ITERATION = 19
+export ROUTE_ECO_END_ITERATION = 20
 
 # Final netlist
 export PRE_FINAL_REPORT_TCL = $(REPO)/flow/scripts/unique_names.tcl
