@@ -134,6 +134,23 @@ $(SLICE_VIEW_FILES) &: $(SLICE_RESULTS)/6_final.odb flow/scripts/write_views.tcl
 .PHONY: slice-views
 slice-views: $(SLICE_VIEW_FILES)
 
+# Early views of the slice, from its global routes, so that the engine's
+# stages up to its tree need not wait for the slice's detailed routing. The
+# abstract must come out as the routed slice's: the engine's global routing
+# checks that before it reads the routed views.
+SLICE_EARLY_VIEWS := $(SLICE_VIEWS)/early
+SLICE_EARLY_VIEW_FILES := $(subst $(SLICE_VIEWS)/,$(SLICE_EARLY_VIEWS)/,$(SLICE_VIEW_FILES))
+
+$(SLICE_EARLY_VIEW_FILES) &: $(SLICE_RESULTS)/5_1_grt.odb flow/scripts/write_views.tcl constraints/relayout_slice.sdc
+	mkdir -p $(SLICE_EARLY_VIEWS)
+	for corner in slow typical fast; do \
+		$(call orfs,slice,run,RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=early_views_$$corner \
+			CORNERS=$$corner VIEW_SOURCE=5_1_grt VIEWS_DIR=$(CURDIR)/$(SLICE_EARLY_VIEWS)) || exit 1; \
+	done
+
+.PHONY: slice-early-views
+slice-early-views: $(SLICE_EARLY_VIEW_FILES)
+
 # Engine
 $(HUB_PIN_ORDER): flow/pin_order.py doc/interface.rst
 	mkdir -p $(dir $@)
@@ -148,28 +165,31 @@ $(ENGINE_RESULTS)/1_2_yosys.v: $(ENGINE_RTL) $(COMMON_CONFIG) flow/engine/config
 	mkdir -p build/engine
 	cp $@ build/engine/1_2_yosys.v
 
-$(ENGINE_RESULTS)/1_synth.odb: $(ENGINE_RESULTS)/1_2_yosys.v $(SLICE_VIEW_FILES) constraints/relayout_engine.sdc
+# The engine's stages up to its tree read the slice's early views.
+ENGINE_EARLY := SLICE_VIEWS=$(CURDIR)/$(SLICE_EARLY_VIEWS)
+
+$(ENGINE_RESULTS)/1_synth.odb: $(ENGINE_RESULTS)/1_2_yosys.v $(SLICE_EARLY_VIEW_FILES) constraints/relayout_engine.sdc
 	cp constraints/relayout_engine.sdc $(ENGINE_RESULTS)/1_2_yosys.sdc
-	$(call orfs,engine,do-1_synth)
+	$(call orfs,engine,do-1_synth,$(ENGINE_EARLY))
 
 $(ENGINE_RESULTS)/2_floorplan.odb: $(ENGINE_RESULTS)/1_synth.odb $(HUB_PIN_ORDER) flow/engine/floorplan.mk flow/plan.tcl \
 		flow/engine/outline.tcl flow/engine/macros.tcl flow/engine/pins.tcl flow/engine/pdn.tcl \
 		flow/scripts/scan_swap.tcl flow/scripts/pins.tcl
-	$(call orfs,engine,do-floorplan)
+	$(call orfs,engine,do-floorplan,$(ENGINE_EARLY))
 
 $(ENGINE_RESULTS)/3_3_place_gp.odb: $(ENGINE_RESULTS)/2_floorplan.odb flow/engine/place.mk \
 		flow/engine/global_place.tcl flow/engine/edge_registers.tcl flow/engine/post_global_place.tcl flow/engine/centroid.tcl \
 		flow/engine/open_channels.tcl flow/scripts/scan_enable_tree.tcl flow/scripts/spares_and_chains.tcl flow/scripts/spares.tcl \
 		flow/scripts/scan_stitch.tcl
-	$(call orfs,engine,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+	$(call orfs,engine,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,$(ENGINE_EARLY))
 
 $(ENGINE_RESULTS)/3_place.odb: $(ENGINE_RESULTS)/3_3_place_gp.odb flow/scripts/place_repair.tcl flow/engine/evict_macros.tcl flow/engine/centroid.tcl \
 		flow/engine/post_resize.tcl flow/engine/open_channels.tcl
-	$(call orfs,engine,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+	$(call orfs,engine,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,$(ENGINE_EARLY))
 
 $(ENGINE_RESULTS)/4_cts.odb: $(ENGINE_RESULTS)/3_place.odb flow/engine/cts.mk flow/clock_tree.mk flow/scripts/cts_wires.tcl \
 		flow/scripts/cts_repair.tcl flow/scripts/clock_balance.tcl flow/scripts/clock_regions.tcl flow/scripts/clock_align.tcl flow/scripts/clock_trunk.tcl flow/scripts/clock_gate_split.tcl flow/scripts/scan_reorder.tcl
-	$(call orfs,engine,do-cts)
+	$(call orfs,engine,do-cts,$(ENGINE_EARLY))
 
 # The engine routes on more threads than the other stages use. Its routing
 # waits for the routed slice's views, and the slice's sign-off beside it is
@@ -179,9 +199,13 @@ ENGINE_ROUTE_CORES := 14
 # New starts of the routing ECO after DRT-1231 (engine/route_eco.tcl)
 ROUTE_ECO_RETRIES := 8
 
-# Global routing, then repair in a session of its own (engine/route_repair.tcl)
+# Global routing, then repair in a session of its own (engine/route_repair.tcl),
+# on the routed slice's views. The slice master in the engine's database
+# came from the early abstract, so that must be the routed one.
 $(ENGINE_RESULTS)/5_1_grt.odb: $(ENGINE_RESULTS)/4_cts.odb flow/engine/route.mk flow/scripts/route_layers.tcl \
-		flow/engine/global_route.tcl flow/engine/route_repair.tcl flow/engine/evict_macros.tcl flow/engine/centroid.tcl
+		flow/engine/global_route.tcl flow/engine/route_repair.tcl flow/engine/evict_macros.tcl flow/engine/centroid.tcl \
+		$(SLICE_VIEW_FILES)
+	cmp $(SLICE_EARLY_VIEWS)/relayout_slice.lef $(SLICE_VIEWS)/relayout_slice.lef
 	$(call orfs,engine,do-5_1_grt,NUM_CORES=$(ENGINE_ROUTE_CORES))
 	$(call orfs,engine,run,RUN_SCRIPT=$(CURDIR)/flow/engine/route_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair \
 		NUM_CORES=$(ENGINE_ROUTE_CORES))

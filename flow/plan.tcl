@@ -37,3 +37,34 @@ proc engine_die {width height} {
   set die_height [expr {2 * $::plan(engine_margin) + $::plan(band) + 2 * $height + $::plan(channel)}]
   return [list $die_width $die_height]
 }
+
+# The engine's M5 supply straps (engine/pdn.tcl): pairs of VDD and VSS
+# straps, offset is the first strap's centre from the core's west edge.
+# They run down to the core's south edge, so a south pin on M5 under a pair
+# can't leave northwards on its own layer, and the pair's via stack in the
+# first rows meets its escape on M3 and M4. In closure run 19, 20 of the
+# 21 violations left by detailed routing lay at one such pair, with one
+# pin under a strap and one 36 nm beside it. strap_pin_clearance is the
+# space kept between a pair and any south pin: three M5 tracks.
+array set ::plan {
+  engine_m5_width 0.12
+  engine_m5_spacing 0.072
+  engine_m5_pitch 4.32
+  engine_m5_offset 1.08
+  strap_pin_clearance 0.144
+}
+
+# Ranges {low high} in um that the engine's M5 strap pairs cover, widened
+# by the pin clearance, between core edges from and to
+proc engine_m5_strap_ranges {from to} {
+  set ranges {}
+  set width $::plan(engine_m5_width)
+  set pair [expr {2 * $width + $::plan(engine_m5_spacing)}]
+  set clearance $::plan(strap_pin_clearance)
+  for {set centre [expr {$from + $::plan(engine_m5_offset)}]} {$centre - $width / 2 < $to} \
+      {set centre [expr {$centre + $::plan(engine_m5_pitch)}]} {
+    set low [expr {$centre - $width / 2}]
+    lappend ranges [list [expr {$low - $clearance}] [expr {$low + $pair + $clearance}]]
+  }
+  return $ranges
+}

@@ -1,5 +1,7 @@
 # Engine power grid: rails, M5 to M7 straps, an M8 and M9 mesh, slices on their M5 pins
 
+source [file join [file dirname [info script]] .. plan.tcl]
+
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
@@ -13,7 +15,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name engine -voltage_domains CORE
 add_pdn_stripe -grid engine -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid engine -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid engine -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.08
+# The M5 straps' geometry is the plan's, since engine/pins.tcl keeps the
+# south pins clear of them.
+add_pdn_stripe -grid engine -layer M5 -width $::plan(engine_m5_width) -spacing $::plan(engine_m5_spacing) \
+  -pitch $::plan(engine_m5_pitch) -offset $::plan(engine_m5_offset)
 add_pdn_stripe -grid engine -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.08
 add_pdn_stripe -grid engine -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.16
 add_pdn_stripe -grid engine -layer M8 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 5.0

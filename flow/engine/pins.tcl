@@ -1,5 +1,6 @@
 # Engine pins: the hub's order on the south edge, everything else west
 
+source [file join [file dirname [info script]] .. plan.tcl]
 source [file join [file dirname [info script]] .. scripts pins.tcl]
 source $::env(HUB_PIN_ORDER)
 
@@ -7,12 +8,15 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
-# South edge, west to east in the hub interface table's order
+# South edge, west to east in the hub interface table's order, clear of
+# the M5 strap pairs (plan.tcl)
 set south_pins {}
 foreach entry $hub_pin_order {
   lappend south_pins {*}[port_bits $entry]
 }
-place_pin_row $south_pins bottom M5 [expr {double([$core xMin]) / $dbu}] [expr {double([$core xMax]) / $dbu}]
+set core_west [expr {double([$core xMin]) / $dbu}]
+set core_east [expr {double([$core xMax]) / $dbu}]
+place_pin_row $south_pins bottom M5 $core_west $core_east [engine_m5_strap_ranges $core_west $core_east]
 
 # West edge, south to north: scan, core reset and descriptor beside the
 # dispatcher, then the AXI4-Lite port and irq of axil_front

@@ -250,6 +250,45 @@ if {$level eq "engine"} {
   }
   report_check hub_order [expr {$placed_order eq $expected_order}] \
     "[llength $placed_order] south pins against [llength $expected_order] in the hub interface table"
+
+  # South pins clear of the supply straps on their layer that reach the
+  # core's first rows (VSS from its edge, VDD from the first VDD rail), by
+  # the plan's clearance, read from the grid's wires
+  set clearance [expr {round($::plan(strap_pin_clearance) * $dbu)}]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set first_rows [expr {[$core yMin] + 2 * $row_height}]
+  set straps {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M5"} {
+          continue
+        }
+        if {[$wire yMin] <= $first_rows && [$wire getDY] > [$wire getDX]} {
+          lappend straps [list [$wire xMin] [$wire xMax]]
+        }
+      }
+    }
+  }
+  set crowded {}
+  foreach port [$block getBTerms] {
+    set box [$port getBBox]
+    if {[$port getSigType] in {POWER GROUND} || [$box yMin] != [$die yMin]} {
+      continue
+    }
+    foreach strap $straps {
+      lassign $strap low high
+      if {[$box xMax] > $low - $clearance && [$box xMin] < $high + $clearance} {
+        lappend crowded "[$port getName] at [format %.3f [um [$box xMin]]]"
+        break
+      }
+    }
+  }
+  report_check pins_clear_of_straps [expr {[llength $straps] > 0 && [llength $crowded] == 0}] \
+    "[llength $crowded] south pins within [format %.3f [um $clearance]] um of [llength $straps] M5 supply straps [lrange $crowded 0 3]"
 }
 
 # Macro orientation

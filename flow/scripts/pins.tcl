@@ -27,7 +27,9 @@ proc port_bits {name} {
 # Places pins in the order given along one die edge between two
 # coordinates in um, spread evenly over the layer's routing tracks.
 # Bottom and top rows run west to east, left and right rows south to north.
-proc place_pin_row {pins edge layer_name from to} {
+# keep_out lists {low high} ranges in um along the edge that no pin shape
+# may touch.
+proc place_pin_row {pins edge layer_name from to {keep_out {}}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set layer [[$block getTech] findLayer $layer_name]
@@ -41,9 +43,21 @@ proc place_pin_row {pins edge layer_name from to} {
   }
   set low [expr {round($from * $dbu)}]
   set high [expr {round($to * $dbu)}]
+  set half_width [expr {[$layer getWidth] / 2}]
   set usable {}
   foreach track $tracks {
-    if {$track >= $low && $track <= $high} {
+    if {$track < $low || $track > $high} {
+      continue
+    }
+    set clear 1
+    foreach range $keep_out {
+      lassign $range range_low range_high
+      if {$track + $half_width > round($range_low * $dbu) && $track - $half_width < round($range_high * $dbu)} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
       lappend usable $track
     }
   }
