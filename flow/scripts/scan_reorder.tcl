@@ -29,27 +29,60 @@ while {[gets $stream line] >= 0} {
 }
 close $stream
 
-# Whether a load leads through buffers to the scan_out buffer, which repair
-# may have moved behind buffers of its own (in the engine, long-wire repeaters
-# from the last flop to the south edge, more than eight of them)
-proc leads_out {iterm target depth} {
+# The loads from one load through buffers to the scan_out buffer, which
+# repair may have moved behind buffers of its own (in the engine, long-wire
+# repeaters from the last flop to the south edge, more than eight of them),
+# or an empty list where the load doesn't lead there
+proc path_out {iterm target depth} {
   set inst [$iterm getInst]
   if {[$inst getName] eq $target} {
-    return 1
+    return [list $iterm]
   }
   if {$depth == 0 || ![string match BUF* [[$inst getMaster] getName]]} {
-    return 0
+    return {}
   }
   set net [[$inst findITerm Y] getNet]
   if {$net eq "NULL"} {
-    return 0
+    return {}
   }
   foreach load [$net getITerms] {
-    if {[$load isInputSignal] && [leads_out $load $target [expr {$depth - 1}]]} {
-      return 1
+    if {[$load isInputSignal]} {
+      set path [path_out $load $target [expr {$depth - 1}]]
+      if {$path ne {}} {
+        return [linsert $path 0 $iterm]
+      }
     }
   }
-  return 0
+  return {}
+}
+
+# Loads of a net other than its driver, ports included
+proc net_load_count {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# The load on that path to move to the new last flop: the first one from
+# which every buffer's output serves only the next one on the path. Repair
+# buffers the last flop's functional loads and its way to scan_out together,
+# so moving the path's first buffer would move functional loads with it: in
+# closure round 5 that gave u_allocator's size_words_q[27] loads to another
+# chain's last flop, and sign-off's equivalence failed on 9 registers.
+proc scan_out_cut {path} {
+  set cut [expr {[llength $path] - 1}]
+  while {$cut > 0} {
+    set buffer [[lindex $path [expr {$cut - 1}]] getInst]
+    if {[net_load_count [[$buffer findITerm Y] getNet]] != 1} {
+      break
+    }
+    incr cut -1
+  }
+  return [lindex $path $cut]
 }
 
 # Clock arrival of every register, by instance name
@@ -105,15 +138,19 @@ dict for {chain names} $chains {
   set first_si [[$block findInst [lindex $names 0]] findITerm SI]
   set previous [$first_si getNet]
   set last_net [[[$block findInst [lindex $names end]] findITerm QN] getNet]
-  set out_buffer ""
+  set out_path {}
   foreach iterm [$last_net getITerms] {
-    if {[$iterm isInputSignal] && [leads_out $iterm scan_out_buffer_$chain 64]} {
-      set out_buffer $iterm
+    if {[$iterm isInputSignal]} {
+      set out_path [path_out $iterm scan_out_buffer_$chain 64]
+      if {$out_path ne {}} {
+        break
+      }
     }
   }
-  if {$out_buffer eq ""} {
+  if {$out_path eq {}} {
     error "scan_reorder: chain $chain has no scan_out buffer on its last flop"
   }
+  set out_buffer [scan_out_cut $out_path]
   foreach inst $order {
     [$inst findITerm SI] disconnect
   }
