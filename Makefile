@@ -251,8 +251,9 @@ engine-views: $(ENGINE_VIEW_FILES)
 
 # Sign-off of both levels from the committed files, outside CI. Every check
 # runs, and the target fails at the end if any of them failed. With -j 2 the
-# slice's sign-off runs beside the engine's flow, which starts once the
-# routed slice's views are written.
+# engine's stages up to its tree run beside the slice's detailed routing,
+# from the slice's early views, and the slice's sign-off runs beside the
+# engine's routing.
 .PHONY: signoff slice-signoff engine-signoff
 signoff:
 	status=0; \

@@ -260,6 +260,16 @@ left out.
      - 21 violations, at the south edge's port pins
      -
      -
+   * - engine closure round 5, south pins clear of the straps
+     - b10d3aa
+     - routed, sign-off
+     - -124.8
+     - -31,120
+     - hold -32.4
+     - 0 overflow after 10 global-routing iterations; 0 violations after 14
+       detailed-routing iterations
+     -
+     - 10,031.7
 
 Records:
 
@@ -282,6 +292,9 @@ Records:
   detours, its repair in a session of its own, and detailed routing.
 - closure_round4.rst: the engine's detailed routing of run 19, where its
   last violations lie, and the ECO stage for them.
+- closure_round5.rst: both levels rebuilt from an empty build, the engine's
+  south pins clear of the supply straps, the slice's early views, the
+  engine routed clean and its sign-off run, and the scan reorder's fault.
 - respin_rtl.rst: the metal respin's RTL and testbench patches, the
   model's respin revision and the function runs on the respin.
 - signoff.csv: the main figures of the last whole sign-off run of each

@@ -2,19 +2,19 @@ name,figure,value
 engine,bench_read_bytes_per_cycle,110
 engine,bench_tile_cycles,40
 engine,bench_write_bytes_per_cycle,111
-engine,cell_area_um2,9084.99
-engine,core_area_um2,149459
-engine,die_area_um2,151168
+engine,cell_area_um2,10031.7
+engine,core_area_um2,161159
+engine,die_area_um2,162934
 engine,excepted_endpoints,8
 engine,exceptions,6
-engine,hold_slack_ns,-0.197549
+engine,hold_slack_ns,-0.032441
 engine,max_delays_ns,0.909
 engine,period_ns,0.909
-engine,power_mw,499.323
-engine,setup_slack_ns,-0.813259
+engine,power_mw,507.341
+engine,setup_slack_ns,-0.12479
 engine,synth_cells,36828
-engine,timed_endpoints,55790
-engine,wire_length_um,1.38087e+06
+engine,timed_endpoints,55464
+engine,wire_length_um,1.53184e+06
 slice,bench_read_bytes_per_cycle,110
 slice,bench_tile_cycles,40
 slice,bench_write_bytes_per_cycle,111
