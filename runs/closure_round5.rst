@@ -191,7 +191,12 @@ slice's LEF. Those rows are removed. Against the third pass:
      - 499.3 mW
      - 507.3 mW
 
-The flow's own estimate after global routing and repair read -0.35 ps of
+The worst setup path, from sign-off's report at SS, runs from
+u_fab_dist/rd_data[906] in the band to u_slice7's rd_data[10] at the north
+row's east end: clock at the register 618.7 ps, 712 ps of data through four
+placement repair buffers, an INVx1 (137 ps) and three BUFx12f repeaters,
+against the slice's clock pin at 1,150.7 ps and 82.4 ps of setup in its
+Liberty. The flow's own estimate after global routing and repair read -0.35 ps of
 setup and +7.5 ps of hold; with the extracted parasitics the engine misses
 both, and the flow has no repair after detailed routing yet. The drop is
 now at the slices, where each counts with the 57.35 mW of its own sign-off
@@ -243,9 +248,11 @@ Own checks
 Not checked
 -----------
 
-- The engine rebuilt after the scan_reorder fix had reached global routing
+- The engine rebuilt after the scan_reorder fix was in detailed routing
   when this record was written; its routing, sign-off and own checks are
-  not in this record.
+  not in this record. Its global routing, from the repair's log, read
+  -29.8 ps of setup and -33.9 ps of hold before repair and -0.24 and
+  +7.29 ps after it.
 - A clean ``make signoff`` was not run: the levels were built with
   ``make slice-views``, ``make engine-views`` and the sign-off commands
   above, with the thread counts given at the top.
