@@ -240,6 +240,13 @@ Own checks
 - engine-spares fails: spares 1.64% of the cell area against 2%, the
   farthest cell 145.2 um from a cluster (4,123 beyond 20 um) and a span of
   279.4 um between clusters; three clusters found no room;
+  From reading ``scripts/spares.tcl``: it places the clusters at global
+  placement, when full blockages still cover the seven channels, and takes
+  blockages for obstacles, so no cluster stands in a channel; the channels
+  then take the g_slice_port registers and repeaters (the cell at 145.2 um
+  is one of them, in the middle channel). The area share is also taken
+  from the cell area at that stage, before the tree and repair. Not yet
+  changed.
 - clocks: the slice as before (300.2 and 33.4 ps at SS); flat 570.1 ps mean
   and 159.7 ps skew at SS, the top's own registers 489.1 to 648.7 ps;
 - flat-timing: func setup -147.0 ps and hold -46.3 ps at SS, hold -39.5 ps
