@@ -10,13 +10,14 @@ what is still open. Functions, ports and registers are defined in the
 Relayout engine interface and the Hualien-SRE relayout engine specification.
 
 Figures name the run that made them. The slice's are from the closure
-pass, whose whole sign-off ended SIGNOFF PASS. The engine's last routed
-database and sign-off run are the third pass's, and the engine is not
-signed off (see Open items). The hand-off engine is the third pass's
+pass, whose whole sign-off ended SIGNOFF PASS. The engine is not signed
+off (see Open items). The hand-off engine is the third pass's
 476.496 x 317.250 um block. The flow now builds a 494.640 x 329.400 um
-engine with a 48 um south band and a 30 um west column, which has not yet
-been routed, so the outline and the south pins' positions will change
-with the next routed engine.
+engine with a 48 um south band and a 30 um west column. That engine was
+routed clean in closure round 5, but its netlist differs from the RTL in
+nine registers through a fault of the flow's scan reorder, since fixed, so
+it is not handed off; the outline and the south pins' positions will
+change with the next routed engine.
 
 Hand-off files
 --------------
