@@ -210,14 +210,37 @@ $(ENGINE_RESULTS)/5_1_grt.odb: $(ENGINE_RESULTS)/4_cts.odb flow/engine/route.mk 
 	$(call orfs,engine,run,RUN_SCRIPT=$(CURDIR)/flow/engine/route_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair \
 		NUM_CORES=$(ENGINE_ROUTE_CORES))
 
-# Detailed routing, then the ECO for what it leaves (engine/route_eco.tcl)
-$(ENGINE_RESULTS)/5_route.odb: $(ENGINE_RESULTS)/5_1_grt.odb flow/engine/route_eco.tcl
+# Detailed routing, then the ECO for what it leaves (engine/route_eco.tcl).
+# The routed database is kept as 5_2_route_clean.odb for the timing ECO.
+$(ENGINE_RESULTS)/5_2_route_clean.odb: $(ENGINE_RESULTS)/5_1_grt.odb flow/engine/route_eco.tcl
 	$(call orfs,engine,do-5_2_route,NUM_CORES=$(ENGINE_ROUTE_CORES))
 	rm -f $(ENGINE_RESULTS)/5_2_route_eco_nets.txt
 	for start in $$(seq 0 $(ROUTE_ECO_RETRIES)); do \
 		$(call orfs,engine,run,RUN_SCRIPT=$(CURDIR)/flow/engine/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco \
 			NUM_CORES=$(ENGINE_ROUTE_CORES)) && break; \
 		grep -q 'DRT-1231' $(subst /results/,/logs/,$(ENGINE_RESULTS))/5_2_route_eco_router.log || exit 1; \
+		test $$start -lt $(ROUTE_ECO_RETRIES) || exit 1; \
+	done
+	cp $(ENGINE_RESULTS)/5_2_route.odb $@
+
+# Timing ECO on the routed database (engine/route_timing.tcl), with the
+# port registers' clocks brought toward their mean first (engine/
+# port_clock_pad.tcl), then the fill cells. Sign-off allows 5% of the
+# period (45.45 ps). Early registers are padded to within 30 ps and those
+# over 38 ps late move to an earlier leaf, which leaves room for what the
+# extraction of the new clock wires moves. New starts after DRT-1231 as for
+# the routing ECO.
+ENGINE_TIMING_ECO := PORT_SKEW_LIMIT=45.45 PORT_PAD_TARGET=30 PORT_PAD_CELL=BUFx4f_ASAP7_75t_L PORT_PAD_LATE=38
+
+$(ENGINE_RESULTS)/5_route.odb: $(ENGINE_RESULTS)/5_2_route_clean.odb flow/engine/route_timing.tcl \
+		flow/engine/port_clock_pad.tcl flow/engine/extract.tcl
+	$(call orfs,engine,run,RUN_SCRIPT=$(CURDIR)/flow/engine/extract.tcl RUN_LOG_NAME_STEM=5_2_route_clean_extract \
+		EXTRACT_SOURCE=5_2_route_clean)
+	rm -f $(ENGINE_RESULTS)/5_2_route_timing_nets.txt $(subst /results/,/logs/,$(ENGINE_RESULTS))/5_2_route_timing_router.log
+	for start in $$(seq 0 $(ROUTE_ECO_RETRIES)); do \
+		$(call orfs,engine,run,RUN_SCRIPT=$(CURDIR)/flow/engine/route_timing.tcl RUN_LOG_NAME_STEM=5_2_route_timing \
+			NUM_CORES=$(ENGINE_ROUTE_CORES) $(ENGINE_TIMING_ECO)) && break; \
+		grep -q 'DRT-1231' $(subst /results/,/logs/,$(ENGINE_RESULTS))/5_2_route_timing_router.log || exit 1; \
 		test $$start -lt $(ROUTE_ECO_RETRIES) || exit 1; \
 	done
 	$(call orfs,engine,do-5_3_fillcell do-5_route do-5_route.sdc,NUM_CORES=$(ENGINE_ROUTE_CORES))

@@ -1,0 +1,320 @@
+# Engine: timing ECO on the routed database
+#
+# Repair after global routing judges the engine with the global routes'
+# parasitics. Closure round 5 left global routing at -0.35 ps of setup and
+# +7.5 ps of hold, and sign-off read -124.8 ps and -32.4 ps on the routed
+# engine, with 166 pins over the slew limit. The flow's extraction gave the
+# same worst setup and hold at SS as sign-off's, so the repair here runs
+# against it. Touched nets keep their extracted parasitics and new nets have
+# none, so the resizer's own figures are an estimate; the result is
+# extracted again and reported.
+#
+# A restart after DRT-1231 records the net, as engine/route_eco.tcl does.
+
+utl::set_metrics_stage "detailedroute_timing__{}"
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route_clean.odb 5_1_grt.sdc
+# No fill cells stand before 5_3_fillcell; a database from a later stage
+# loses them here.
+remove_fillers
+set_propagated_clock [all_clocks]
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+source $::env(REPO_DIR)/flow/engine/global_route.tcl
+
+set block [ord::get_db_block]
+set eco_log [open [file join $::env(REPORTS_DIR) 5_route_timing.rpt] w]
+set extra_file [file join $::env(RESULTS_DIR) 5_2_route_timing_nets.txt]
+set spef [file join $::env(RESULTS_DIR) 5_2_route_timing.spef]
+
+# Extraction with the platform's rules, read for each corner. The routed
+# database is extracted in a session of its own (engine/extract.tcl),
+# because extract_parasitics leaves the session's wires unfit for
+# detailed_route. The result is extracted here, once it is written.
+proc route_timing_read_spef {spef} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc route_timing_extract {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  route_timing_read_spef $spef
+}
+
+# Worst and total slack, and the pins over their slew and capacitance
+# limits, counted from the violator report
+proc route_timing_report {label log stem} {
+  set lines {}
+  foreach {kind option} {setup -max hold -min} {
+    lappend lines [format "%s: worst %s slack %.2f ps, total %.1f ps" $label $kind \
+      [worst_slack $option] [total_negative_slack $option]]
+  }
+  set report [file join $::env(REPORTS_DIR) 5_route_timing_$stem.rpt]
+  report_check_types -max_slew -max_capacitance -violators > $report
+  set over 0
+  set fh [open $report]
+  while {[gets $fh line] >= 0} {
+    if {[regexp {\(VIOLATED\)} $line]} {
+      incr over
+    }
+  }
+  close $fh
+  lappend lines [format "%s: %d pins over a slew or capacitance limit (%s)" $label $over [file tail $report]]
+  foreach line $lines {
+    puts "route_timing: $line"
+    puts $log $line
+  }
+  flush $log
+}
+
+# The cells as routed: master, place and nets of each cell
+proc route_timing_snapshot {block} {
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+  }
+  return $cells
+}
+
+route_timing_read_spef [file join $::env(RESULTS_DIR) 5_2_route_clean.spef]
+route_timing_report "routed, as extracted" $eco_log before
+
+set before [route_timing_snapshot $block]
+set guided 0
+foreach net [$block getNets] {
+  if {[llength [$net getGuides]] > 0} {
+    incr guided
+  }
+}
+puts $eco_log "$guided nets with guides as loaded"
+# The global routes of 5_1_grt, as the incremental router's start: without
+# them it routes every net again first.
+if {![grt::have_routes]} {
+  read_guides $::env(RESULTS_DIR)/route.guide
+}
+global_route -start_incremental
+
+# Early port registers first, so that the repair below sees their clocks
+source $::env(REPO_DIR)/flow/engine/port_clock_pad.tcl
+set padded [port_pad $eco_log]
+route_timing_report "after $padded port clock pads" $eco_log padded
+
+# Slew and capacitance, then setup and hold, with the flow's margins
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+repair_design_helper
+repair_timing_helper -skip_buffer_removal
+route_timing_report "after repair, resizer's view" $eco_log repaired
+
+# Legalise the new and changed cells only
+set changed [dict create]
+set status_of [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master location orient
+    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation] && $orient eq [$inst getOrient]} {
+      set status [$inst getPlacementStatus]
+      if {$status eq "PLACED"} {
+        dict set status_of $name $status
+        $inst setPlacementStatus LOCKED
+      }
+      continue
+    }
+  }
+  dict set changed $name 1
+}
+detailed_placement
+dict for {name status} $status_of {
+  [$block findInst $name] setPlacementStatus $status
+}
+
+# Whether two masters have the same outline and the same pin shapes, as
+# the Vt flavours of one cell do, so that a swap between them keeps the
+# wires valid
+proc route_timing_same_pins {old_name new} {
+  set old [[ord::get_db] findMaster $old_name]
+  if {$old eq "NULL" || [$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
+    return 0
+  }
+  set old_terms [$old getMTerms]
+  if {[llength $old_terms] != [llength [$new getMTerms]]} {
+    return 0
+  }
+  foreach old_term $old_terms {
+    set new_term [$new findMTerm [$old_term getName]]
+    if {$new_term eq "NULL"} {
+      return 0
+    }
+    set shapes {}
+    foreach term [list $old_term $new_term] {
+      set boxes {}
+      foreach mpin [$term getMPins] {
+        foreach box [$mpin getGeometry] {
+          lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+      lappend shapes [lsort $boxes]
+    }
+    if {[lindex $shapes 0] ne [lindex $shapes 1]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Nets to route again: those of every new, moved, resized or removed cell,
+# and of every cell whose pins changed net. A cell that only changed its Vt
+# flavour, in place, keeps its wires.
+set rip [dict create]
+set flavour_swaps 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  set old {}
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master location orient old
+    if {$location eq [$inst getLocation] && $orient eq [$inst getOrient] && $old eq $nets} {
+      if {$master eq [[$inst getMaster] getName]} {
+        continue
+      }
+      if {[route_timing_same_pins $master [$inst getMaster]]} {
+        incr flavour_swaps
+        continue
+      }
+    }
+  }
+  foreach net [concat $old $nets] {
+    if {$net ne ""} {
+      dict set rip $net 1
+    }
+  }
+}
+dict for {name cell} $before {
+  if {[$block findInst $name] eq "NULL"} {
+    foreach net [lindex $cell 3] {
+      if {$net ne ""} {
+        dict set rip $net 1
+      }
+    }
+  }
+}
+
+# Nets recorded by an earlier start that stopped with DRT-1231
+if {[file exists $extra_file]} {
+  set fh [open $extra_file]
+  while {[gets $fh name] >= 0} {
+    if {$name ne ""} {
+      dict set rip $name 1
+      puts $eco_log "carried $name"
+    }
+  }
+  close $fh
+}
+
+set ripped 0
+foreach name [dict keys $rip] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr ripped
+  }
+  puts $eco_log "rip $name"
+}
+set line [format "%d cells new or changed (%d of them Vt swaps in place, wires kept), %d nets ripped up" \
+  [dict size $changed] $flavour_swaps $ripped]
+puts "route_timing: $line"
+puts $eco_log $line
+flush $eco_log
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_timing.rpt
+
+# Every net to route needs a guide. The routed nets keep theirs, which
+# the router leaves alone.
+set guided 0
+set unguided {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} {
+    continue
+  }
+  if {[llength [$net getGuides]] > 0} {
+    incr guided
+  } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unguided [$net getName]
+  }
+}
+set line [format "%d nets without wires have guides, %d have none" $guided [llength $unguided]]
+puts "route_timing: $line"
+puts $eco_log $line
+if {[llength $unguided] > 0} {
+  close $eco_log
+  error "route_timing: nets to route without a guide: [lrange $unguided 0 9]"
+}
+
+set args [list -output_drc [file join $::env(REPORTS_DIR) 5_route_timing_drc.rpt] \
+  -output_maze $::env(RESULTS_DIR)/maze_timing.log -verbose 1 \
+  -droute_end_iter $::env(ROUTE_ECO_END_ITERATION)]
+append_env_var args dbProcessNode -db_process_node 1
+append_env_var args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var args DISABLE_VIA_GEN -disable_via_gen 0
+
+set router_log [file join $::env(LOG_DIR) 5_2_route_timing_router.log]
+set status [catch {tee -file $router_log [list detailed_route {*}$args]} message]
+if {$status} {
+  set pins {}
+  set fh [open $router_log]
+  while {[gets $fh line] >= 0} {
+    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  close $fh
+  if {[llength $pins] == 0} {
+    close $eco_log
+    error "route_timing: detailed_route failed: $message"
+  }
+  set fh [open $extra_file a]
+  foreach pin $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      close $eco_log
+      error "route_timing: no net on pin $pin (DRT-1231)"
+    }
+    puts $fh [[$iterm getNet] getName]
+  }
+  close $fh
+  puts $eco_log "# stopped with DRT-1231 on $pins"
+  close $eco_log
+  error "route_timing: DRT-1231 on $pins, net recorded in $extra_file for the next start"
+}
+if {![design_is_routed]} {
+  close $eco_log
+  error "route_timing: the design has unrouted nets"
+}
+check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
+
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+
+# The result, extracted again
+route_timing_extract $spef
+route_timing_report "routed again, as extracted" $eco_log after
+close $eco_log
