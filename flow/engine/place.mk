@@ -22,6 +22,10 @@ export PLACE_REPAIR_ITERATIONS = 300
 # Spares and scan chains
 # Ports 0 to 63 carry the slices' chains, 64 to 79 the engine's own.
 export SPARE_PITCH = 24
+# The share is taken of the cell area at global placement. In closure round
+# 5 that area grew from 7,214 um2 to 9,864 um2 at the end (1.37 times), and
+# the spares came to 1.64%. 3.4% at global placement leaves about 2.4%.
+export SPARE_AREA_SHARE = 0.034
 export SPARE_CLOCK = clk
 export SCAN_FIRST_PORT = 64
 export SCAN_CHAINS = 16

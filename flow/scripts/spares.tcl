@@ -55,17 +55,21 @@ set rows [expr {int(ceil($core_height / $pitch_limit))}]
 set pitch_x [expr {$core_width / $columns}]
 set pitch_y [expr {$core_height / $rows}]
 
-# Obstacles by row: fixed cells and placement blockages
+# Obstacles by row: fixed cells
+# Placement blockages are no obstacle, because the engine's channels are
+# blocked only until resizing (engine/open_channels.tcl) and their
+# repeaters and pipeline registers need spares too.
 set ::obstacles {}
+set ::macros {}
 foreach inst [$block getInsts] {
   if {[$inst isFixed]} {
     set box [$inst getBBox]
     lappend ::obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
-}
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  lappend ::obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend ::macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
 }
 
 # Obstacles bucketed by row
@@ -95,10 +99,19 @@ proc overlaps {boxes x0 y0 x1 y1} {
   return 0
 }
 
-# Free run of sites nearest a point: rows by distance, then sites outward,
-# both within 20 um
+# Free run of sites near a point, within 20 um in x and in y
+# A cluster keeps to the nearest row that has room. A point over a macro
+# takes the nearest run in any direction instead, so that the points near a
+# slice's corner spread over both channels that meet there.
 proc find_site {cx cy width} {
   set reach [expr {20 * $::dbu}]
+  set nearest 0
+  foreach box $::macros {
+    lassign $box x0 y0 x1 y1
+    if {$cx > $x0 && $cx < $x1 && $cy > $y0 && $cy < $y1} {
+      set nearest 1
+    }
+  }
   set candidates {}
   foreach row [$::block getRows] {
     set box [$row getBBox]
@@ -107,8 +120,12 @@ proc find_site {cx cy width} {
       lappend candidates [list $distance $row]
     }
   }
+  set best {}
   foreach candidate [lsort -real -index 0 $candidates] {
-    set row [lindex $candidate 1]
+    lassign $candidate row_distance row
+    if {[llength $best] && (!$nearest || $row_distance >= $best_distance)} {
+      break
+    }
     set box [$row getBBox]
     set index [expr {([$box yMin] - $::row_base) / $::row_height}]
     set row_obstacles [expr {[dict exists $::buckets $index] ? [dict get $::buckets $index] : {}}]
@@ -124,18 +141,28 @@ proc find_site {cx cy width} {
       continue
     }
     for {set step 0} {$step * $site_width <= $reach} {incr step} {
+      set found 0
       foreach sign {1 -1} {
         set x [expr {$start + $sign * $step * $site_width}]
         if {$x < $low || $x > $high} {
           continue
         }
         if {![overlaps $row_obstacles $x [$box yMin] [expr {$x + $width}] [$box yMax]]} {
-          return [list $x [$box yMin] [$row getOrient]]
+          set distance [expr {hypot($x - $wanted, $row_distance)}]
+          if {![llength $best] || $distance < $best_distance} {
+            set best [list $x [$box yMin] [$row getOrient]]
+            set best_distance $distance
+          }
+          set found 1
+          break
         }
+      }
+      if {$found} {
+        break
       }
     }
   }
-  return {}
+  return $best
 }
 
 # Grid points with a free site within 20 um. Those far inside a macro get
