@@ -217,13 +217,34 @@ that slice without the ECO and the respin synthesis, together with the
 four lane_data bits of the code, which the ECO clears. Their cause was not
 found. On the closure pass's slice the check passes.
 
+Whole sign-off, closure round 6
+-------------------------------
+
+The respin was built again on the slice rebuilt from an empty build in
+closure round 5 (build/slice, SIGNOFF PASS there), with every step on two
+threads::
+
+    make NUM_CORES=2 ECO_THREADS=2 respin-synth respin-slice respin-slice-views respin-count respin-timing respin-base-timing
+    signoff run signoff/slice_respin.toml -j 2 --record --out build/signoff/slice_respin
+
+The spares were the same as above (uniform code 8 gates, pointer error 4
+gates and 1 flop), and the ECO's router took 188 s. The whole sign-off run
+of the respin slice took 35 minutes and ended::
+
+    SIGNOFF PASS slice_respin: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Frozen passed (10 items, the M1 allowance taken by 37 changes), and so did
+bench, gatesim, coverage, mutants, equiv, rtl, DRC, LVS, routing, slack
+(setup +19.3 ps, hold +2.7 ps), electrical, clocks and IR. Its figures are
+in runs/signoff.csv under slice_respin. The changed paths at SS
+(``make respin-timing``) have at least 206.4 ps of slack (stat_ptr_err) and
+559.5 ps through the code's new gates.
+
 Not run
 -------
 
-- The rest of slice_respin.toml (bench, gatesim, coverage, mutants, size,
-  rtl, structure, crossings, antenna, DRC, LVS, timing, power, IR),
-  and engine_respin.toml, whose engine is not yet built on the respin's
-  slice views.
+- engine_respin.toml, whose engine is not yet built on the respin's slice
+  views. (The slice's whole sign-off ran in closure round 6, above.)
 - Hold at the fast corner, and any corner but the slow one, for the
   changed paths.
 - A check that the kept u_tie_low/u_tie and the four ties, now without
