@@ -271,6 +271,27 @@ left out.
      -
      - 10,031.7
 
+   * - engine closure round 6, rebuilt after the scan reorder fix
+     - b10d3aa
+     - routed, flow extraction
+     - -125.8
+     - -39,891
+     - hold -21.9
+     - 0 violations after 20 detailed-routing iterations
+     -
+     -
+   * - engine closure round 6, timing ECO (resizer's view, before its
+       routing)
+     - b10d3aa
+     - routed, repaired
+     - -76.3
+     - -1,179
+     - hold +8.0
+     - ECO routing stopped on DRT-1231 at iteration 2 (7,836 after
+       iteration 1), started again
+     -
+     -
+
 Records:
 
 - first_synthesis.rst: cell and flop counts at the first synthesis, the
@@ -295,6 +316,12 @@ Records:
 - closure_round5.rst: both levels rebuilt from an empty build, the engine's
   south pins clear of the supply straps, the slice's early views, the
   engine routed clean and its sign-off run, and the scan reorder's fault.
+- closure_round6.rst: the engine routed after the scan reorder fix, the
+  timing ECO after detailed routing and its faults, the engine's spares in
+  the channels, the unnamed registers of u_axil_front, and the respin
+  slice's whole sign-off.
+- respin_eco.rst: the slice's metal ECO from spare cells, its routing,
+  counts and timing, and its whole sign-off.
 - respin_rtl.rst: the metal respin's RTL and testbench patches, the
   model's respin revision and the function runs on the respin.
 - signoff.csv: the main figures of the last whole sign-off run of each
