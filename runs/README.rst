@@ -287,8 +287,8 @@ left out.
      - -76.3
      - -1,179
      - hold +8.0
-     - ECO routing stopped on DRT-1231 at iteration 2 (7,836 after
-       iteration 1), started again
+     - ECO routing stopped on DRT-1231 twice (7,836 after iteration 1 of
+       the first start), started again
      -
      -
 

@@ -155,8 +155,13 @@ start of iteration 2 it stopped on a pin without an access point::
 
 That pin's net (scan_en_tree_0_257_net) was not touched by the repair. The
 Makefile started the stage again with the net recorded, as it does for the
-routing ECO, and that start was in its first routing iteration when this
-record was written. So the routed result of the ECO, its extraction and
+routing ECO. The second start ended iteration 0 with 59,179 violations and
+stopped again on DRT-1231, on the net u_fab_coll/_02078_, and a third start
+was under way when this record was written. Each start repeats the
+extraction's read, the repair and both routing iterations (about 30
+minutes), so a restart that loads the database as it stood before the
+router, and rips up the cells' neighbours' nets ahead of it, is the next
+step. So the routed result of the ECO, its extraction and
 its sign-off are not in this record, and sign-off's last figures for the
 engine stay those of round 5.
 
