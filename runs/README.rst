@@ -403,6 +403,9 @@ Records:
   -j 2 signoff`` and its two faults, the engine's routing on the slice's
   early views, the routed engine against the calibrated repair, the hold
   buffers at the south edge and the slice's new tree.
+- closure_round10.rst: round 9's engine signed off in full, its
+  extraction against the repair's estimates net by net, the slice routed
+  and signed off on its new tree, and the engine built again on it.
 - respin_eco.rst: the slice's metal ECO from spare cells, its routing,
   counts and timing, and its whole sign-off.
 - respin_rtl.rst: the metal respin's RTL and testbench patches, the

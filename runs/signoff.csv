@@ -2,34 +2,34 @@ name,figure,value
 engine,bench_read_bytes_per_cycle,110
 engine,bench_tile_cycles,40
 engine,bench_write_bytes_per_cycle,111
-engine,cell_area_um2,10031.7
+engine,cell_area_um2,10498.3
 engine,core_area_um2,161159
 engine,die_area_um2,162934
 engine,excepted_endpoints,8
 engine,exceptions,6
-engine,hold_slack_ns,-0.032441
+engine,hold_slack_ns,-0.038464
 engine,max_delays_ns,0.909
 engine,period_ns,0.909
-engine,power_mw,507.341
-engine,setup_slack_ns,-0.12479
-engine,synth_cells,36828
-engine,timed_endpoints,55464
-engine,wire_length_um,1.53184e+06
+engine,power_mw,508.766
+engine,setup_slack_ns,-0.16525
+engine,synth_cells,36860
+engine,timed_endpoints,55844
+engine,wire_length_um,1.49654e+06
 slice,bench_read_bytes_per_cycle,110
 slice,bench_tile_cycles,40
 slice,bench_write_bytes_per_cycle,111
-slice,cell_area_um2,6436.9
+slice,cell_area_um2,6243.45
 slice,core_area_um2,14261
 slice,die_area_um2,14521.7
 slice,excepted_endpoints,0
 slice,exceptions,2
-slice,hold_slack_ns,0.002715
+slice,hold_slack_ns,0.005721
 slice,period_ns,0.909
-slice,power_mw,57.3496
-slice,setup_slack_ns,0.019347
+slice,power_mw,63.0361
+slice,setup_slack_ns,0.015104
 slice,synth_cells,40111
-slice,timed_endpoints,29586
-slice,wire_length_um,315011
+slice,timed_endpoints,30116
+slice,wire_length_um,310323
 slice_respin,bench_read_bytes_per_cycle,110
 slice_respin,bench_tile_cycles,40
 slice_respin,bench_write_bytes_per_cycle,111
