@@ -91,6 +91,59 @@ set ::edge_registers {}
 set placed [place_rows $edge [expr {[$core yMin] + $row_height}] $row_height $edge_rows]
 puts "Edge registers: $placed pin registers under their pins in $edge_rows rows"
 
+# Write FIFO pointers beside their quarter
+# Global placement pulled each quarter's pointers to its lane's handshake
+# logic in the middle of the edge, and the read multiplexer with them. On
+# closure round 10's first global routes, lane 0's quarter 3 had its
+# pointers at x = 195 to 201 um and its pin registers at 380 to 468 um, and
+# each of the quarter's 36 bits then ran 258 um from the multiplexer to its
+# pin register (about 200 ps at SS through four BUFx12f). The pointers are
+# placed at the centroid of their quarter's pin registers, in the rows above
+# the edge registers, and held like them through global placement.
+set quarters [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^u_fab_coll/g_lane\\\[(\d)\\\]\.g_quarter\\\[(\d)\\\]\.(pin_bits|read_ptr|write_ptr)\\\[} \
+        [$inst getName] -> lane quarter kind] && [is_register $inst]} {
+    dict lappend quarters "$lane $quarter" [list $kind $inst]
+  }
+}
+set site_width [expr {round(0.054 * $dbu)}]
+set pointers 0
+dict for {key members} $quarters {
+  lassign $key lane quarter
+  set xs {}
+  set regs {}
+  foreach member $members {
+    lassign $member kind inst
+    if {$kind eq "pin_bits"} {
+      lassign [$inst getLocation] x y
+      lappend xs $x
+    } else {
+      lappend regs $inst
+    }
+  }
+  if {[llength $xs] != 36 || [llength $regs] != 6} {
+    error "edge_registers: lane $lane quarter $quarter has [llength $xs] pin registers and [llength $regs] pointer registers, expected 36 and 6"
+  }
+  set center [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set index 0
+  foreach inst $regs {
+    set width [[$inst getMaster] getWidth]
+    set x [expr {$center + ($lane - 4) * 4 * $site_width * 10 + ($index / 3) * $width}]
+    set x [expr {$site_width * round(double($x) / $site_width)}]
+    set row [expr {$edge_rows + 1 + $index % 3}]
+    $inst setLocation $x [expr {[$core yMin] + $row * $row_height}]
+    $inst setPlacementStatus FIRM
+    lappend ::edge_registers [$inst getName]
+    incr index
+    incr pointers
+  }
+}
+if {[dict size $quarters] != 32} {
+  error "edge_registers: [dict size $quarters] write FIFO quarters, expected 32"
+}
+puts "Edge registers: $pointers write FIFO pointer registers beside their quarters"
+
 # Registers on the way to each slice
 # g_slice_port holds each slice's reset, run word and base, and is meant to
 # stand beside the slice's pins: in the south band under a south slice, in
