@@ -33,6 +33,9 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # -34.6 ns of setup, against the extraction's -130.3 ps and -33.7 ns, and
 # a second repair with it reached -63.3 ps and -0.60 ns (work run).
 export ROUTE_REPAIR_RC_SCALE = 1.25
+# Hold is repaired with 0.75 times the platform's values, since the
+# extraction reads under the estimate on most nets (engine/route_repair.tcl).
+export ROUTE_REPAIR_HOLD_RC_SCALE = 0.75
 export ROUTE_ALLOW_CONGESTION = 1
 # No antenna repair after global routing. The platform has no antenna diode
 # (GRT-0246) and the repair found no violation, but with overflow left the

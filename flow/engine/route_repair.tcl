@@ -138,7 +138,26 @@ route_repair_report "after repair_design"
 # Buffer removal stays off: it estimates a merged net without its global
 # route, and on run 8's routes it removed 80 buffers and took the worst
 # slack from -426.3 to -776.0 ps.
-repair_timing_helper -skip_buffer_removal
+#
+# Hold is repaired on a lower scale than setup. On closure round 9's engine
+# the extraction after detailed routing read under the platform's estimate
+# on most nets: resistance 0.81 times and capacitance 0.90 times at the
+# median of 64,075 nets, and 0.74 and 0.81 times on the 47,972 nets under
+# 1 kohm. With 1.25 times the estimate, the repair ended at +7.9 ps of hold
+# and the routed engine read -38.5 ps (1,223 endpoints). At 0.75 times the
+# platform's values, the estimate is at or under the extraction's
+# resistance on 59% of all nets and 90% of those over 1 kohm, and at or
+# under its capacitance on 65% and 92%.
+repair_timing_helper -skip_buffer_removal -setup
+if {[env_var_exists_and_non_empty ROUTE_REPAIR_HOLD_RC_SCALE]} {
+  route_repair_scale_rc $::env(ROUTE_REPAIR_HOLD_RC_SCALE)
+  route_repair_report "after setup repair, at the hold scale"
+  repair_timing_helper -skip_buffer_removal -hold
+  route_repair_report "after hold repair, at the hold scale"
+  route_repair_scale_rc $::env(ROUTE_REPAIR_RC_SCALE)
+} else {
+  repair_timing_helper -skip_buffer_removal -hold
+}
 route_repair_legalize $res_aware congestion_post_repair_timing.rpt
 route_repair_report "after repair_timing"
 
