@@ -192,7 +192,8 @@ $(ENGINE_RESULTS)/3_place.odb: $(ENGINE_RESULTS)/3_3_place_gp.odb flow/scripts/p
 	$(call orfs,engine,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,$(ENGINE_EARLY))
 
 $(ENGINE_RESULTS)/4_cts.odb: $(ENGINE_RESULTS)/3_place.odb flow/engine/cts.mk flow/clock_tree.mk flow/scripts/cts_wires.tcl \
-		flow/scripts/cts_repair.tcl flow/scripts/spare_flops.tcl flow/scripts/clock_sinks.tcl flow/scripts/clock_balance.tcl flow/scripts/clock_regions.tcl flow/scripts/clock_align.tcl flow/scripts/clock_trunk.tcl flow/scripts/clock_gate_split.tcl flow/scripts/scan_reorder.tcl
+		flow/scripts/cts_repair.tcl flow/scripts/spare_flops.tcl flow/scripts/clock_sinks.tcl flow/scripts/clock_balance.tcl flow/scripts/clock_regions.tcl flow/scripts/clock_align.tcl flow/scripts/clock_trunk.tcl flow/scripts/clock_gate_split.tcl flow/scripts/scan_reorder.tcl \
+		flow/engine/post_cts.tcl flow/engine/port_clock_pad.tcl
 	$(call orfs,engine,do-cts,$(ENGINE_EARLY))
 
 # The engine routes on more threads than the other stages use: it takes 14

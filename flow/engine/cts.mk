@@ -57,3 +57,14 @@ export CLOCK_ALIGN = axil_clk clk
 # Scan chains reordered within windows of 64 flops of the stitched order
 # (scripts/scan_reorder.tcl), so that no hop leaves its neighbourhood.
 export SCAN_REORDER_WINDOW = 64
+
+# Clock pads for early port registers at the tree (engine/post_cts.tcl
+# gives the reason), with the timing ECO's figures: registers more than
+# 30 ps under the mean of the port registers get a BUFx4f on their clock
+# pin, and those more than 38 ps over it move to an earlier leaf of the
+# same clock gate. The limits allow 45.45 ps.
+export POST_CTS_TCL = $(REPO)/flow/engine/post_cts.tcl
+export PORT_SKEW_LIMIT = 45.45
+export PORT_PAD_TARGET = 30
+export PORT_PAD_CELL = BUFx4f_ASAP7_75t_L
+export PORT_PAD_LATE = 38
