@@ -174,6 +174,162 @@ close.
 No single scale covers both: the worst nets would need two to four times
 the resistance, most nets less than the platform's.
 
+What the worst class runs through
+---------------------------------
+
+A first trial cut every wire into pieces of at most 100 um in the repair
+after global routing (repair_design ``-max_wire_length 100`` on the 4,461
+nets whose pins spanned more than that). On a copy of round 9's repaired
+global routes (a work run, 3 threads) it inserted 5,720 buffers, took 1 h
+21 min, and left the calibrated estimate at -116.0 ps (TNS -3.28 ns)
+against -97.2 ps before, with 174 endpoints from ``fab_wr_ready`` into the
+pin registers at -65.6 ps. It was dropped. Its worst such path shows the
+cause of the class::
+
+    Startpoint: fab_wr_ready[0] (input port clocked by clk)
+    Endpoint: u_fab_coll/g_lane[0].g_quarter[3].pin_bits[29]$_DFFE_PP_
+         6    5.6   13.0   18.3 1208.9 v u_fab_coll/place24599/Y (BUFx6f_ASAP7_75t_SL)
+         1   13.2   66.3   63.5 1272.3 v u_fab_coll/_22186_/Y (OA211x2_ASAP7_75t_SL)
+         1   15.8   16.7   37.1 1309.5 v u_fab_coll/place23802/Y (BUFx12f_ASAP7_75t_SL)
+         1   14.6   16.9   54.6 1364.1 v u_fab_coll/wire46379/Y (BUFx12f_ASAP7_75t_SL)
+         1   14.7   16.2   50.1 1414.1 v u_fab_coll/place23801/Y (BUFx12f_ASAP7_75t_SL)
+         1   14.6   16.1   50.1 1464.2 v u_fab_coll/wire46244/Y (BUFx12f_ASAP7_75t_SL)
+         1    1.4   36.6   45.1 1509.3 ^ u_fab_coll/_22187_/Y (AOI21x1_ASAP7_75t_SL)
+                                 -65.6   slack (VIOLATED)
+
+The read multiplexer's OA211 stands at x = 209.6 um, beside the quarter's
+pointer registers (read_ptr and write_ptr at x = 195 to 201 um), while the
+quarter's pin registers stand under their pins at 380 to 468 um. So each of
+the quarter's 36 bits runs 258 um from the multiplexer to its register,
+through four BUFx12f. The RTL keeps a copy of the pointers in each quarter
+so that only ``wr_valid`` and ``pop`` run along the edge, but global
+placement had pulled every quarter's pointers to its lane's handshake logic
+in the middle of the edge. The routed engine of round 9 has the same
+pattern on its worst path, where lane 4's ``pop`` fans out over 140 um.
+
+Changes to the flow
+-------------------
+
+- **Write FIFO pointers beside their quarter** (engine/edge_registers.tcl).
+  Before global placement each quarter's six pointer registers are placed
+  at the centre of its 36 pin registers, in the three rows above the edge
+  registers, and held there through global placement like the pin
+  registers. The multiplexer then has its pointers and its registers on
+  the same side.
+- **Hold repaired at a lower scale** (engine/route_repair.tcl, route.mk
+  ``ROUTE_REPAIR_HOLD_RC_SCALE = 0.75``). Setup is repaired at 1.25 times
+  the platform's values, then hold at 0.75 times, where the estimate is at
+  or under the extraction's resistance on 59% of all nets and 90% of those
+  over 1 kohm, and at or under its capacitance on 65% and 92%. The report
+  after repair reads at 1.25 times again.
+- **Port registers' clock pads at the tree** (engine/post_cts.tcl, the
+  engine's POST_CTS_TCL, cts.mk). After the common repair on the tree,
+  engine/port_clock_pad.tcl pads early port registers and moves late ones,
+  with the timing ECO's figures (30 ps, 38 ps, BUFx4f), and setup and hold
+  are repaired again. On the first tree of this round it found the port
+  registers within 57.9 ps of their mean, padded 3 leaves and moved 2 late
+  spare flops, and then all stood within 28.6 ps. The skew of up to 75 ps
+  in round 9's routed engine does not show at the tree, so this step alone
+  does not remove it.
+
+Engine on the new slice
+-----------------------
+
+The engine was built in the second checkout on that slice's early views,
+with this round's flow changes, up to its global routing and repair
+(``make NUM_CORES=7 engine-grt``; the Makefile's 14 threads for global
+routing). A first build with only the tree's clock pads had reached its
+repair after global routing when the pointer fault was found; it was
+stopped and the engine built again from placement with the pointers beside
+their quarters. The figures below are the second build's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - stage (flow's own figures)
+     - round 9
+     - this round
+   * - after placement repair, setup
+     - -32.72 ps
+     - -60.01 ps
+   * - after the tree and its repair, setup, TNS and hold
+     - -35.46 ps, -8.91 ns, +7.79 ps
+     - -49.28 ps, -7.05 ns, +7.76 ps
+   * - hold buffers of the tree's repair
+     - 5,258
+     - 4,985
+   * - port registers beyond 45.45 ps of their mean at the tree
+     - not measured
+     - 1 of 3,537, the spare flop spare_r3c15_flop0 (62.2 ps late, no
+       leaf within reach to move it to); no pad needed
+   * - global routing: overflow, wire, time
+     - 0, 1.602 m, 20 min
+     - 0, 1.637 m, 22 min
+   * - before repair, setup and hold (at 1.25 times)
+     - -208.9 ps (TNS -55.5 ns), -18.2 ps
+     - -171.1 ps (TNS -53.1 ns), -9.5 ps
+   * - after repair_design
+     - -227.3 ps, 827 buffers on 593 nets
+     - -167.8 ps, 887 buffers on 646 nets
+   * - hold after setup repair, at 0.75 times
+     - not read
+     - -63.4 ps (TNS -1.86 ns)
+   * - after hold repair, at 0.75 times, setup and hold
+     - not read
+     - +29.9 ps, +8.0 ps
+   * - after repair, at 1.25 times, setup and hold
+     - -97.2 ps (TNS -1.18 ns), +7.9 ps
+     - -52.7 ps (TNS -2.11 ns), -8.6 ps
+
+Placement and the tree read worse than in round 9 on the placement
+estimates, and the repair after global routing ended better. Which paths
+moved at placement was not read.
+Setup repair after global routing resized 1,493 cells (1,006 of them to
+a faster Vt), inserted 89 buffers, swapped pins on 58 and cloned 11; hold
+repair at 0.75 times found 899 endpoints and inserted 478 buffers. At
+1.25 times, hold then reads -8.6 ps, since the larger wire delays on the
+clock side outweigh those on the data side there. The repair took 25 min.
+
+The violating endpoints after repair, read at 1.25 times in a scratch
+session on the stage's database:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 14 30
+
+   * - from, to
+     - endpoints
+     - worst
+   * - ``scan_in`` ports into u_slice6 and u_slice7
+     - 5
+     - -52.7 ps
+   * - ``desc_valid`` into u_desc_queue's clock gates
+     - 64
+     - -48.0 ps
+   * - ``fab_rq_ready`` into u_fab_dist's request pin registers
+     - 10
+     - -8.5 ps
+   * - u_fab_dist ``rd_data`` into u_slice4, 5 and 7
+     - 3
+     - -8.8 ps
+   * - u_dispatcher ``run_data`` into ``run_word``
+     - 2
+     - -4.2 ps
+
+No path from ``fab_wr_ready`` into the pin registers misses in this view,
+against 14 endpoints at -57.4 ps in round 9's and 174 at -65.6 ps in the
+trial above. The ``desc_valid`` class, into the enables of the descriptor
+queue's clock gates in the west column, grew from -20.0 ps in round 9; why
+was not read.
+
+.. image:: images/engine_grt_round10.png
+   :width: 600
+   :alt: relayout_engine after global routing and repair, closure round 10
+
+The engine after global routing and repair (engine-image at 5_1_grt, in
+the second checkout).
+
 Slice on its new clock tree
 ---------------------------
 
@@ -254,3 +410,42 @@ stopped, since that checkout had no routed engine):
 The mean now meets the plan's 210 ps; the skew misses its 25 ps, by more
 than on the earlier tree. The pending row slice_clock_tree gives these
 figures.
+
+Where the slice's routed skew comes from
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed slice (6_final.odb with its SPEF, SS, no derate) was set against
+its tree-stage database (4_cts.odb, placement estimates with clock wires on
+M5) sink by sink, in work sessions. Every sink has the same clock cells in
+both. The builder made two trees under the root buffer: one for the 379
+gate copies and the 4 SRAMs, which it treats as macros (3 levels and a
+leaf), and one for the 3,510 free registers (one level more). Routed, the
+free registers come out 14.1 ps earlier than estimated and the gated ones
+7.3 ps earlier, because each routed BUFx12f is 1.1 to 1.5 ps faster than
+its estimate and the register tree has more of them. The tree-stage means
+of 213.7 ps (free) and 215.2 ps (gated) became 199.6 and 207.9 ps.
+
+On top of that, one net of the gate tree,
+``clknet_3_6__leaf_clock_root_net`` (13 leaf buffers over u_frag_remap's
+pointer words), routed at 19.0 fF against 13.75 fF estimated, with 3.5 to
+22.2 ps of wire delay against 3.4 to 7.5 ps. Its 390 sinks moved +2.4 ps on
+average (up to +10.3 ps) while the rest of the gate tree moved -8.5 ps, and
+222 of the 282 sinks over 216 ps are behind it. The latest sink
+(``u_frag_remap/g_entry[13].pointers_word[5]``, 227.3 ps) and the earliest
+(``u_xbar/read_pointer[6]``, 191.0 ps) make up the 36.3 ps as 9.2 ps at the
+tree stage, +9.1 ps and -18.0 ps. Applied to the routed arrivals, placing
+that branch at the gate tree's mean change would leave 28.2 ps, closing the
+5.6 ps between the two trees 31.5 ps, and both 23.5 ps. No single clock
+wire RC at the tree stage reproduces the routed scatter better than M5.
+
+Nine tree-stage variants of the pads were run on the same placement (one
+thread each). None is predicted to reach 25 ps once routed, when the
+routed changes above are applied to it per branch or per sink (28 to 40
+ps). Smaller pads cut the clock's power: with SLVT BUFx4f pads, and BUFx12f
+only where a pad drives registers or an SRAM, report_power at TT (activity
+0.1 on inputs, placement estimates) reads 9.44 mW for the clock network
+against 13.30 mW, the same run reading 12.30 mW for the 976 BUFx12f that
+sign-off put at 12.23 mW. Its tree-stage figures are 215.0 / 223.8 / 17.2
+ps on the probe's basis, 243.4 / 259.2 / 28.2 ps on measure_clocks.tcl,
+setup +18.6 ps and hold +15.0 ps with 2,006 hold buffers. It has not been
+routed, and is not in the flow.
