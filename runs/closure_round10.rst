@@ -319,9 +319,21 @@ session on the stage's database:
 
 No path from ``fab_wr_ready`` into the pin registers misses in this view,
 against 14 endpoints at -57.4 ps in round 9's and 174 at -65.6 ps in the
-trial above. The ``desc_valid`` class, into the enables of the descriptor
-queue's clock gates in the west column, grew from -20.0 ps in round 9; why
-was not read.
+trial above. The two classes left at the top were read in the same
+session:
+
+- ``desc_valid`` into ``u_desc_queue/g_entry[0].u_clock_gate/u_icg_split1``
+  (-47.8 ps, -20.0 ps for the class in round 9). The gate's clock arrives
+  at 465.6 ps, 174.5 ps before the mean arrival that the port's budget of
+  450 ps counts from, and its ICGx1_ASAP7_75t_R takes 77.2 ps of setup. On
+  the way, a hold buffer at the port (``hold45623``, BUFx2, 57.5 ps) serves
+  every load of ``desc_valid``, though only the entries' registers, which
+  are clocked later, need it.
+- ``scan_in[52]`` into ``u_slice6/scan_in[4]`` (-52.7 ps). The chain's first
+  element is inside u_slice6, whose pin stands in the channel between the
+  slice rows at (267.1, 193.6) um, about 440 um of Manhattan distance from
+  the chain's first buffer at the west edge, and the wire crosses the
+  lower slice row through eight buffers.
 
 .. image:: images/engine_grt_round10.png
    :width: 600
