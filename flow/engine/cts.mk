@@ -68,3 +68,11 @@ export PORT_SKEW_LIMIT = 45.45
 export PORT_PAD_TARGET = 30
 export PORT_PAD_CELL = BUFx4f_ASAP7_75t_L
 export PORT_PAD_LATE = 38
+
+# SLVT clock gates
+# A descriptor queue gate (ICGx1_ASAP7_75t_R) took 77.2 ps of enable setup
+# at SS, with its clock 174.5 ps before the mean arrival that desc_valid's
+# budget counts from. With every gate and split copy in SLVT, the repair
+# after global routing ended at -50.4 ps and -0.21 ns against -52.7 ps and
+# -2.11 ns (closure round 10).
+export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_SL
