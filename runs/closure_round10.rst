@@ -335,12 +335,90 @@ session:
   the chain's first buffer at the west edge, and the wire crosses the
   lower slice row through eight buffers.
 
+Detailed routing of this engine was started at 05:32 on the Makefile's 14
+threads. Its first iteration ended at 71,752 violations (78,869 in round
+9) after 43 minutes, against 24.6 in round 9, with a CI run and scratch
+sessions beside it. From round 9's iteration times the routing would have
+ended after 08:00, too late to be extracted and recorded in this round, so
+it was stopped at 06:19 in its second iteration, and the machine went to
+the runs below. This engine has no routed result.
+
 .. image:: images/engine_grt_round10.png
    :width: 600
    :alt: relayout_engine after global routing and repair, closure round 10
 
 The engine after global routing and repair (engine-image at 5_1_grt, in
 the second checkout).
+
+SLVT clock gates in the engine
+------------------------------
+
+The engine's clock gates and their split copies were all ICGx1_ASAP7_75t_R.
+With ``CLOCK_GATE_CELL = ICGx1_ASAP7_75t_SL`` in engine/cts.mk, the same
+engine was built again from its placement through its tree, global routing
+and repair (``make NUM_CORES=7 engine-grt``, 42 min in the second checkout):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - stage (flow's own figures)
+     - RVT gates
+     - SLVT gates
+   * - after the tree, setup, TNS and hold
+     - -49.28 ps, -7.05 ns, +7.76 ps
+     - -49.76 ps, -5.80 ns, +7.94 ps
+   * - hold buffers of the tree's repair
+     - 4,985
+     - 4,618
+   * - port registers' mean clock arrival at the tree
+     - 603.1 ps
+     - 587.3 ps
+   * - global routing: overflow, wire
+     - 0, 1.637 m
+     - 0, 1.632 m
+   * - before repair, setup and hold (at 1.25 times)
+     - -171.1 ps, -9.5 ps
+     - -190.6 ps, -5.7 ps
+   * - hold after setup repair, at 0.75 times
+     - -63.4 ps, 478 buffers to repair
+     - -55.6 ps, 358 buffers to repair
+   * - after repair, at 1.25 times, setup, TNS and hold
+     - -52.7 ps, -2.11 ns, -8.6 ps
+     - -50.4 ps, -0.21 ns, -5.7 ps
+
+The violating endpoints after repair, at 1.25 times:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 14 30
+
+   * - from, to
+     - endpoints
+     - worst
+   * - ``scan_in`` ports into u_slice7 and u_slice6
+     - 4
+     - -50.4 ps
+   * - u_dispatcher ``run_data`` into ``run_word``
+     - 1
+     - -16.0 ps
+   * - u_slice3 ``scan_out`` to the ``scan_out`` ports
+     - 2
+     - -14.6 ps
+   * - ``fab_rq_ready`` into u_fab_dist's request pin registers
+     - 5
+     - -9.0 ps
+   * - u_fab_dist ``rd_data`` into u_slice4
+     - 1
+     - -3.5 ps
+   * - ``fab_wr_ready`` into u_fab_coll's pin and pointer registers
+     - 8
+     - -1.4 ps
+
+The ``desc_valid`` class is gone, and the flow keeps the SLVT gates. The
+worst class left is the scan chains that enter a slice far from their
+port. Like the rest of this round's engine figures, these come from
+global routing; this engine has not been routed.
 
 Slice on its new clock tree
 ---------------------------
