@@ -539,3 +539,46 @@ sign-off put at 12.23 mW. Its tree-stage figures are 215.0 / 223.8 / 17.2
 ps on the probe's basis, 243.4 / 259.2 / 28.2 ps on measure_clocks.tcl,
 setup +18.6 ps and hold +15.0 ps with 2,006 hold buffers. It has not been
 routed, and is not in the flow.
+
+The smaller pads, routed
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The smaller-pad variant was then routed and signed off in its work tree
+(``make NUM_CORES=7 slice-views``, 36 min 29 s, then ``signoff run
+signoff/slice.toml -j 3``, 26 min 48 s)::
+
+    SIGNOFF FAIL slice (not signed off): 26 passed; failed: routing; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    fail rules/Short/M4: 1 in build/signoff/slice/routing/violations.txt: inst:u_src_buf/g_half[0].u_sram/u_macro and net4572 at 8.666 52.572 um
+
+Detailed routing stayed at five or fewer violations from its fifth
+iteration on and ended after 49 with one, an M4 short against a source
+SRAM. The DRC deck passed.
+
+Against the tree in the flow:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - figure
+     - BUFx12f pads (in the flow)
+     - BUFx4f pads (trial)
+   * - power, sign-off
+     - 63.04 mW
+     - 59.21 mW
+   * - clock buffers (instance report)
+     - 12.82 mW
+     - 8.98 mW
+   * - setup, hold at SS
+     - +15.1 ps, +5.7 ps
+     - +5.7 ps, +7.5 ps
+   * - tree at SS (measure_clocks.tcl)
+     - 203.8 ps mean, 36.3 ps skew
+     - 203.8 ps mean, 35.5 ps skew
+   * - router's violations
+     - 0
+     - 1
+
+The power came down as the tree stage predicted, and the skew did not
+move. The variant stays out of the flow until its routing is clean; the
+short and the 9.4 ps of setup that it gave up were not looked into.
