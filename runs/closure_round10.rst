@@ -23,7 +23,7 @@ engine (timing ECO in restore-only mode) took 51 min 41 s::
 
     SIGNOFF OPEN engine (not signed off): 25 passed; open: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
 
-equiv, rtl and gatesim passed for the first time on a routed engine, and
+equiv, rtl and gatesim passed, where they failed on round 5's engine, and
 their pending rows failed only because they had nothing left to fail::
 
     fail pending/*: nothing fails under the pending row engine:equiv: remove the row
@@ -31,8 +31,8 @@ their pending rows failed only because they had nothing left to fail::
 Those three rows are removed. This is the first routed engine signed off
 since scan_reorder stopped moving the buffers that serve other loads
 (b79de76) and synthesis kept u_axil_front's state register binary. DRC,
-LVS, routing, mutants, power, macros and the rest passed as in round 5.
-Against round 5's engine:
+LVS, routing, mutants, power and macros passed too. Against round 5's
+engine:
 
 .. list-table::
    :header-rows: 1

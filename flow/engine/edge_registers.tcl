@@ -94,12 +94,13 @@ puts "Edge registers: $placed pin registers under their pins in $edge_rows rows"
 # Write FIFO pointers beside their quarter
 # Global placement pulled each quarter's pointers to its lane's handshake
 # logic in the middle of the edge, and the read multiplexer with them. On
-# closure round 10's first global routes, lane 0's quarter 3 had its
-# pointers at x = 195 to 201 um and its pin registers at 380 to 468 um, and
-# each of the quarter's 36 bits then ran 258 um from the multiplexer to its
-# pin register (about 200 ps at SS through four BUFx12f). The pointers are
-# placed at the centroid of their quarter's pin registers, in the rows above
-# the edge registers, and held like them through global placement.
+# closure round 9's global routes, lane 0's quarter 3 had its pointers at
+# x = 195 to 201 um and its pin registers at 380 to 468 um, and each of the
+# quarter's 36 bits then ran 258 um from the multiplexer to its pin register
+# (about 200 ps at SS through four BUFx12f). The pointers are placed at the
+# middle of their quarter's pin registers, each lane a little apart, in the
+# three rows above the edge registers, and held like them through global
+# placement.
 set quarters [dict create]
 foreach inst [$block getInsts] {
   if {[regexp {^u_fab_coll/g_lane\\\[(\d)\\\]\.g_quarter\\\[(\d)\\\]\.(pin_bits|read_ptr|write_ptr)\\\[} \
