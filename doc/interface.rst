@@ -229,8 +229,10 @@ A format is five bits:
 
 A descriptor with a reserved samples or tiling code in either format, a
 tile_count of 0, or first_tile + tile_count above 2^20, is dropped without any
-fabric access, and STATUS.DESC_ERR is set. A dropped descriptor does not count
-in DONE_COUNT and leaves the running destination offset unchanged.
+fabric access, and STATUS.DESC_ERR is set. It is dropped when it reaches the
+head of the queue while CTRL.ENABLE is 1, whatever its wait bit. A dropped
+descriptor does not count in DONE_COUNT and leaves the running destination
+offset unchanged.
 
 Metadata word
 -------------
@@ -292,7 +294,8 @@ Register map
 
 Registers are 32 bits wide and live in the core domain. Address bits 1 and 0
 are ignored. A read of an unmapped address returns 0, and a write to one is
-ignored, both with OKAY. Writes honour axil_wstrb byte by byte.
+ignored, both with OKAY. Bits that the table does not name read 0, and writes
+to them are ignored. Writes honour axil_wstrb byte by byte.
 
 .. list-table::
    :header-rows: 1
@@ -339,11 +342,15 @@ ignored, both with OKAY. Writes honour axil_wstrb byte by byte.
        last tile granted, or dst_start x 256 once a descriptor with
        continue = 0 has reached the allocator
 
-DONE is set when a descriptor finishes, that is when all its data and
-metadata writes have been answered on fab_wb_valid. Descriptors finish in the
-order in which they were accepted. BUSY is 1 while a descriptor waits in the
-queue or has tiles in flight. irq is 1 while any STATUS bit 3:0 is set with
-its IRQ_ENABLE bit, and follows STATUS within one axil_clk cycle.
+A descriptor finishes when all its data and metadata writes have been
+answered on fab_wb_valid, and descriptors finish in the order in which they
+were accepted. DONE is set, and DONE_COUNT counts a descriptor, at most 16 clk
+cycles after its last write response or after the descriptor before it was
+counted, whichever is later. BUSY reads 1 from two clk cycles after a
+descriptor's handshake and stays 1 while a descriptor waits in the queue or
+has tiles in flight. DESC_ERR is set before any later descriptor makes its
+first fabric request. irq is 1 while any STATUS bit 3:0 is set with its
+IRQ_ENABLE bit, and follows STATUS within one axil_clk cycle.
 
 META_ERR and PTR_ERR are held in the slices under one clear. Writing 1 to
 either bit clears both. PTR_ERR (a sample pointer beyond the source tile's
@@ -364,7 +371,9 @@ Fabric lanes
 
 The fabric port has eight lanes of 16 B, one for each slice, under one request
 channel in each direction. A transfer takes place on a rising edge of clk
-where valid and ready are both 1.
+where valid and ready are both 1. Once fab_rq_valid, fab_wq_valid or a lane's
+fab_wr_valid is 1, it stays 1 with its payload unchanged until the transfer,
+except in a core reset.
 
 Reads. A request names a 16 B aligned address, a length of 1 to 32 beats and
 a lane. The hub returns the beats on that lane in ascending address order, and
@@ -447,9 +456,11 @@ unknown in simulation.
        slices hold them. Descriptors and tiles in flight are dropped. The hub's side of the
        fabric port is reset too and drops this engine's outstanding reads,
        open write bursts and pending responses. The AXI front keeps its
-       state, holds awready, wready and arready low while any core chain flop
-       is asserted, and answers an access that it holds across the reset with
-       SLVERR without performing it.
+       state, samples the core chain on axil_clk, so awready, wready and
+       arready fall at the first axil_clk edge after the first core chain
+       flop asserts and rise at the first axil_clk edge after the chain has
+       released. An access that it accepts after rst_n falls, or holds across
+       the reset, is answered with SLVERR without being performed.
    * - axil_rst_n alone
      - The AXI front returns to idle and drops an access that it holds. A
        register access already passed to the core completes in the core, and
@@ -486,11 +497,10 @@ Requests that meet
      - desc_ready is 0 and the descriptor is held by the sender; none is lost
        or taken twice.
    * - An AXI access in the cycle in which a core reset starts
-     - If the front has not yet accepted it, it waits until the reset has
-       ended. If accepted, it is answered with SLVERR and not performed.
+     - As given for rst_n alone under Resets.
    * - An AXI access or a descriptor in the first cycle after a reset ends
      - Accepted and performed normally.
-   * - A descriptor with wait = 1 behind unfinished descriptors
+   * - A legal descriptor with wait = 1 behind unfinished descriptors
      - It stays at the head of the queue until every earlier descriptor has
        finished. Later descriptors wait behind it.
    * - Two descriptors on one destination without wait
@@ -526,8 +536,11 @@ on its south edge. rst_n is synchronous at the slice level.
    * - run_valid, run_ready
      - in, out
      - 1, 1
-     - Run handshake from the dispatcher. run_ready is 1 while the slice has
-       room for a run (it holds two waiting runs)
+     - Run handshake from the dispatcher. run_ready is 1 while fewer than
+       two held runs have not yet requested their metadata read and fewer
+       than four have not both requested their metadata write and started
+       converting their last tile, a run being counted as taken in every
+       cycle in which run_ready is 1, so with one run waiting it may alternate
    * - run_data
      - in
      - 98
@@ -546,7 +559,8 @@ on its south edge. rst_n is synchronous at the slice level.
      - in
      - 1, 24
      - One-cycle pulse with the base of the oldest outstanding size, in 16 B
-       units above dst_base
+       units above dst_base. It may come in any cycle after the size pulse
+       that it answers
    * - rq_valid, rq_ready
      - out, in
      - 1, 1

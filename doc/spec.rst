@@ -185,7 +185,10 @@ runs, one for each aligned group of four tile indices that the descriptor
 touches, so a descriptor that starts or ends inside a group gives a shorter
 first or last run. Runs go to the slices in rotation, continuing across
 descriptors and starting at slice 0 after a core reset, and the dispatcher
-waits for the next slice in rotation to have room. A slice holds two waiting runs. At most four descriptors are in flight.
+waits for the next slice in rotation to have room. A slice takes a run while
+fewer than two of its runs wait for their metadata read and fewer than four
+have yet to request their metadata write or start converting their last tile. At most four descriptors are in
+flight.
 The dispatcher tells the allocator which slice holds each run, in order.
 
 A slice reads a run's four metadata words in one beat, then the run's data,
@@ -268,7 +271,9 @@ tile in about 40 cycles, because the lane carries about 37 beats of it each
 way, and each of the two ring ports is busy 36 of every 40 cycles. With all
 eight slices busy that is about 118 B a cycle each way. The testbench's
 fabric returns the first beat of a read 64 cycles after the request and then
-one beat a cycle on each lane, and its sustained workload prints tile_cycles,
+one beat a cycle on each lane, and pulses fab_wb_valid 1 to 5 cycles after it
+holds both a write request and that request's last beat. Its sustained
+workload prints tile_cycles,
 the mean cycles between tile completions in one slice, which must be at most
 40.
 
