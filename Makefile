@@ -124,16 +124,27 @@ slice-grt: $(SLICE_RESULTS)/5_1_grt.odb
 slice-route: $(SLICE_RESULTS)/5_route.odb
 slice-final: $(SLICE_RESULTS)/6_final.odb
 
+# The base slice ties stat_ptr_err, which the respin drives from a flop, so
+# its views give that pin stat_meta_err's arcs and the engine times the nets
+# from it as the respin will drive them (flow/scripts/planned_arc.py). A view
+# that the script could not finish is removed.
+planned_arcs = for corner in SS TT FF; do \
+		$(PYTHON_EXE) flow/scripts/planned_arc.py $(1)/relayout_slice_$$corner.lib stat_ptr_err stat_meta_err \
+			|| { rm -f $(1)/relayout_slice_*.lib; exit 1; }; \
+	done
+
 # Views of the routed slice, one openroad session a corner
 SLICE_VIEW_FILES := $(SLICE_VIEWS)/relayout_slice.lef $(SLICE_VIEWS)/relayout_slice_SS.lib \
 	$(SLICE_VIEWS)/relayout_slice_TT.lib $(SLICE_VIEWS)/relayout_slice_FF.lib
 
-$(SLICE_VIEW_FILES) &: $(SLICE_RESULTS)/6_final.odb flow/scripts/write_views.tcl constraints/relayout_slice.sdc
+$(SLICE_VIEW_FILES) &: $(SLICE_RESULTS)/6_final.odb flow/scripts/write_views.tcl constraints/relayout_slice.sdc \
+		flow/scripts/planned_arc.py
 	mkdir -p $(SLICE_VIEWS)
 	for corner in slow typical fast; do \
 		$(call orfs,slice,run,RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 			CORNERS=$$corner VIEW_SOURCE=6_final VIEWS_DIR=$(CURDIR)/$(SLICE_VIEWS)) || exit 1; \
 	done
+	$(call planned_arcs,$(SLICE_VIEWS))
 
 .PHONY: slice-views
 slice-views: $(SLICE_VIEW_FILES)
@@ -145,12 +156,14 @@ slice-views: $(SLICE_VIEW_FILES)
 SLICE_EARLY_VIEWS := $(SLICE_VIEWS)/early
 SLICE_EARLY_VIEW_FILES := $(subst $(SLICE_VIEWS)/,$(SLICE_EARLY_VIEWS)/,$(SLICE_VIEW_FILES))
 
-$(SLICE_EARLY_VIEW_FILES) &: $(SLICE_RESULTS)/5_1_grt.odb flow/scripts/write_views.tcl constraints/relayout_slice.sdc
+$(SLICE_EARLY_VIEW_FILES) &: $(SLICE_RESULTS)/5_1_grt.odb flow/scripts/write_views.tcl constraints/relayout_slice.sdc \
+		flow/scripts/planned_arc.py
 	mkdir -p $(SLICE_EARLY_VIEWS)
 	for corner in slow typical fast; do \
 		$(call orfs,slice,run,RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=early_views_$$corner \
 			CORNERS=$$corner VIEW_SOURCE=5_1_grt VIEWS_DIR=$(CURDIR)/$(SLICE_EARLY_VIEWS)) || exit 1; \
 	done
+	$(call planned_arcs,$(SLICE_EARLY_VIEWS))
 
 .PHONY: slice-early-views
 slice-early-views: $(SLICE_EARLY_VIEW_FILES)

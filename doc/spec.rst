@@ -234,6 +234,10 @@ registered out-of-range indication of its decoder (ptr_range_err in
 fmask_dec) as a named register, so that a later revision can make PTR_ERR
 sticky from it. In the base revision the slice's stat_ptr_err is driven by a
 kept tie cell through the top to its register bit, and PTR_ERR reads 0.
+The base slice's timing views still give stat_ptr_err the clock arcs of
+stat_meta_err, so the engine's repair and sign-off time the nets from each
+slice to PTR_ERR as the respin will drive them, since the respin may not
+change the top.
 Nothing reads ptr_range_err in the base, so the flow holds it and its input
 logic through the floorplan's dead-logic removal, and the respin needs only
 the sticky bit and its clear from spare cells.

@@ -42,12 +42,6 @@ from = ["rst_n", "axil_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each into the two-flop synchronizer of its domain's reset chain"
 
-# Slice outputs without a clock in the slice's Liberty
-[[crossing]]
-scheme = "static"
-from = ["u_slice*.stat_ptr_err"]
-reason = "the reserved pointer error leaves each slice from a kept tie cell and never switches in this revision"
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
