@@ -38,10 +38,11 @@ if [[ -n $FLAT_ENGINE_SPEF && -z $FLAT_SLICE_SPEF || -z $FLAT_ENGINE_SPEF && -n 
   exit 2
 fi
 export FLAT_SDC=$repo/constraints/relayout_engine.sdc
+export FLAT_SLICE_SDC=$repo/constraints/relayout_slice.sdc
 export FLAT_CLOCKS=$clocks
 export FLAT_UNANNOTATED_LIMIT=${FLAT_UNANNOTATED_LIMIT:-16}
 
-for file in "$FLAT_ENGINE_V" "$FLAT_SLICE_V" "$FLAT_SDC" ${FLAT_ENGINE_SPEF:+"$FLAT_ENGINE_SPEF"} \
+for file in "$FLAT_ENGINE_V" "$FLAT_SLICE_V" "$FLAT_SDC" "$FLAT_SLICE_SDC" ${FLAT_ENGINE_SPEF:+"$FLAT_ENGINE_SPEF"} \
     ${FLAT_SLICE_SPEF:+"$FLAT_SLICE_SPEF"}; do
   if [[ ! -r $file ]]; then
     echo "FAIL flat_timing: cannot read $file"
@@ -101,8 +102,8 @@ result() {
   sed -n "s/^RESULT $1 //p" "$2" | head -n 1
 }
 
-printf '%-6s %-8s %12s %12s %12s %12s %14s %14s %12s\n' mode corner setup_wns setup_tns hold_wns hold_tns \
-  crossing_setup crossing_hold unannotated
+printf '%-6s %-8s %12s %12s %12s %12s %14s %14s %12s %12s %12s\n' mode corner setup_wns setup_tns hold_wns hold_tns \
+  crossing_setup crossing_hold sram_setup sram_hold unannotated
 for session in "${sessions[@]}"; do
   read -r mode corner <<< "$session"
   log=$out/$mode-$corner.log
@@ -116,9 +117,11 @@ for session in "${sessions[@]}"; do
   read -r hold_wns hold_tns <<< "$(result hold "$log")"
   crossing_setup=$(result crossing_setup "$log" | cut -d' ' -f1)
   crossing_hold=$(result crossing_hold "$log" | cut -d' ' -f1)
+  sram_setup=$(result sram_setup "$log" | cut -d' ' -f1)
+  sram_hold=$(result sram_hold "$log" | cut -d' ' -f1)
   unannotated=$(result unannotated "$log")
-  printf '%-6s %-8s %12s %12s %12s %12s %14s %14s %12s\n' "$mode" "$corner" "$setup_wns" "$setup_tns" \
-    "$hold_wns" "$hold_tns" "$crossing_setup" "$crossing_hold" "$unannotated"
+  printf '%-6s %-8s %12s %12s %12s %12s %14s %14s %12s %12s %12s\n' "$mode" "$corner" "$setup_wns" "$setup_tns" \
+    "$hold_wns" "$hold_tns" "$crossing_setup" "$crossing_hold" "$sram_setup" "$sram_hold" "$unannotated"
 
   # A link or read warning is a file only partly read, except the SPEF's
   # note of a slice pin that the top leaves open

@@ -67,6 +67,24 @@ if {$::env(FLAT_CLOCKS) eq "propagated"} {
   set_propagated_clock [all_clocks]
 }
 
+# SRAM derate
+# The engine's constraints do not know the slice's SRAMs, so we take the
+# slice's own derate of their typical-only view from its constraints.
+set srams [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64"]
+if {[llength $srams] != 4 * $slices} {
+  error "flat_timing: [llength $srams] SRAM instances, expected [expr {4 * $slices}]"
+}
+set stream [open [require_file $::env(FLAT_SLICE_SDC)]]
+set sram_derates [lsearch -all -inline -regexp [split [read $stream] "\n"] {^set_timing_derate .*fakeregfile_128x64}]
+close $stream
+if {[llength $sram_derates] != 2} {
+  error "flat_timing: [llength $sram_derates] SRAM derate lines in $::env(FLAT_SLICE_SDC), expected 2"
+}
+foreach command $sram_derates {
+  eval $command
+  puts "SRAM_DERATE $command"
+}
+
 # Annotation
 # Every net of both levels that has a load must take its wires from the SPEF
 # files. The runner allows a few that do not.
@@ -148,6 +166,21 @@ foreach {check side} {setup max hold min} {
     puts "RESULT crossing_$check none"
   }
 }
+# Worst paths into and out of the SRAMs
+set sram_pins [get_pins -of_objects $srams -filter "direction != internal"]
+foreach {check side} {setup max hold min} {
+  set paths [find_timing_paths -through $sram_pins -path_delay $side -group_path_count 3 -sort_by_slack]
+  foreach path $paths {
+    set slack [get_property $path slack]
+    set start [get_full_name [get_property $path startpoint]]
+    set end [get_full_name [get_property $path endpoint]]
+    puts [format "RESULT sram_%s %.1f %s %s" $check $slack $start $end]
+  }
+  if {![llength $paths]} {
+    puts "RESULT sram_$check none"
+  }
+}
+
 with_output_to_variable crossing {
   report_checks -through $boundary -path_delay max -format full_clock_expanded -digits 1
 }
