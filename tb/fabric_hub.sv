@@ -127,7 +127,7 @@ module fabric_hub (
         request.address = fab_rq_addr;
         request.beats = int'(fab_rq_len) + 1;
         request.done = 0;
-        request.due = now + FABRIC_LATENCY;
+        request.due = now + read_latency;
         read_requests++;
         if (first_read_request < 0)
           first_read_request = now;
@@ -201,6 +201,12 @@ module fabric_hub (
             streak_last[lane] = now;
             if (streak_now[lane] > streak_best[lane])
               streak_best[lane] = streak_now[lane];
+          end
+          if (rate_from[lane] >= 0 && now >= rate_from[lane]) begin
+            for (longint cycle = rate_beats[lane] == 0 ? rate_from[lane] : rate_last[lane] + 1; cycle < now; cycle++)
+              rate_idle[lane].push_back(cycle);
+            rate_beats[lane]++;
+            rate_last[lane] = now;
           end
         end
         while (write_queue[lane].size() != 0 && beat_queue[lane].size() != 0)

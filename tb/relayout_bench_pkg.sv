@@ -362,6 +362,7 @@ package relayout_bench_pkg;
   longint stall_from [8];
   longint stall_until [8];
   int response_delay_max = 4;
+  int read_latency = FABRIC_LATENCY;
 
   // Hub state
   typedef struct {
@@ -414,6 +415,12 @@ package relayout_bench_pkg;
   int streak_best [8];
   longint streak_last [8];
 
+  // Write beats per lane from a cycle on, and the idle cycles before its last beat
+  longint rate_from [8];
+  int rate_beats [8];
+  longint rate_last [8];
+  longint rate_idle [8][$];
+
   function automatic void hub_clear();
     for (int lane = 0; lane < 8; lane++) begin
       read_queue[lane].delete();
@@ -442,6 +449,10 @@ package relayout_bench_pkg;
       streak_until[lane] = 0;
       stall_from[lane] = 0;
       stall_until[lane] = 0;
+      rate_from[lane] = -1;
+      rate_beats[lane] = 0;
+      rate_last[lane] = -1;
+      rate_idle[lane].delete();
     end
   endfunction
 

@@ -785,6 +785,94 @@ module relayout_engine_tb;
     finish_phase("stalls mixed sizes", 40000);
   endtask
 
+  // stall_rate: every write lane held for 1,500 cycles while each slice
+  // converts its run of four-fragment 8x tiles, then one beat a cycle
+  localparam int RATE_STALL = 1500;
+
+  // Rewrites the masks of a four-fragment 8x packed source so that every
+  // pixel points at all four fragments.
+  function automatic void fill_masks(conversion_t conversion, int count);
+    int base = conversion.source_slot * 4096;
+    for (int t = conversion.first_tile; t < conversion.first_tile + count; t++) begin
+      int word = base + int'(mem[base + t / 4][32 * (t % 4) +: 24]);
+      for (int w = 0; w < 4; w++) begin
+        bit [127:0] mask;
+        for (int pixel = 0; pixel < 8; pixel++) begin
+          int start = random_below(4);
+          for (int j = 0; j < 8; j++)
+            mask[16 * pixel + 2 * j +: 2] = 2'(j < 4 ? start + j : random_below(4));
+        end
+        put_word(word + w, mask);
+      end
+    end
+  endfunction
+
+  // Cycles as stretches, numbered from 1 at first
+  function automatic string stretches(longint cycles [$], longint first);
+    string text = "";
+    int i = 0;
+    while (i < cycles.size()) begin
+      int j = i;
+      while (j + 1 < cycles.size() && cycles[j + 1] == cycles[j] + 1)
+        j++;
+      text = {text, text == "" ? "" : ", ", $sformatf("%0d", cycles[i] - first + 1)};
+      if (j > i)
+        text = {text, $sformatf(" to %0d", cycles[j] - first + 1)};
+      i = j + 1;
+    end
+    return text;
+  endfunction
+
+  task automatic test_stall_rate();
+    bit [4:0] format = make_format(8, 1'b0, 0);
+    conversion_t conversion;
+    longint rise;
+    int lane_words [8];
+
+    new_phase();
+    read_latency = 1;
+    response_delay_max = 0;
+    reg_write(REG_CTRL, 32'h1);
+    conversion = new_conversion(format, format, 0, 32, FRAGMENTS_FIXED, 4, 0, 0);
+    fill_masks(conversion, 32);
+    for (int lane = 0; lane < 8; lane++)
+      stall(lane, RATE_STALL);
+    rise = stall_until[0];
+    for (int lane = 0; lane < 8; lane++)
+      rate_from[lane] = rise;
+    submit(conversion.descriptor);
+
+    // A descriptor writes each word once, so a lane's beats are the words it may write.
+    for (int w = 0; w < WINDOW_WORDS; w++)
+      for (int lane = 0; lane < 8; lane++)
+        lane_words[lane] += int'(write_lanes[w][lane]);
+
+    // The stall must outlast the reads, so that every slice holds its whole
+    // run when fab_wr_ready rises.
+    while (current_cycle() < rise - 8)
+      @(posedge clk);
+    if (read_beats != sb_read_beats || write_beats != 0)
+      bench_error($sformatf("stall_rate: %0d of %0d read beats and %0d write beats by cycle %0d, with fab_wr_ready rising at %0d",
+                            read_beats, sb_read_beats, write_beats, current_cycle(), rise));
+
+    finish_phase("stall_rate", 6000);
+    read_latency = FABRIC_LATENCY;
+    response_delay_max = 4;
+
+    $display("stall_rate: fab_wr_ready low in cycles %0d to %0d, high from %0d", stall_from[0], rise - 1, rise);
+    for (int lane = 0; lane < 8; lane++) begin
+      longint span = rate_beats[lane] == 0 ? 0 : rate_last[lane] - rise + 1;
+      $display("stall_rate: lane %0d wrote %0d beats in %0d cycles (%0d to %0d)", lane, rate_beats[lane], span, rise,
+               rate_last[lane]);
+      if (rate_beats[lane] != lane_words[lane])
+        bench_error($sformatf("stall_rate: lane %0d wrote %0d beats after fab_wr_ready rose, %0d expected", lane,
+                              rate_beats[lane], lane_words[lane]));
+      if (rate_idle[lane].size() != 0)
+        bench_error($sformatf("stall_rate: lane %0d idle in cycles %s after fab_wr_ready rose (1 is cycle %0d), %0d beats in %0d cycles",
+                              lane, stretches(rate_idle[lane], rise), rise, rate_beats[lane], span));
+    end
+  endtask
+
   // core_reset: rst_n alone while reads and write bursts are open, then a
   // descriptor in the first cycle after the reset
   task automatic core_reset_round(int round, bit continue_offset, int reset_cycles);
@@ -1299,6 +1387,7 @@ module relayout_engine_tb;
       "classes": test_classes();
       "mixed": test_mixed();
       "stalls": test_stalls();
+      "stall_rate": test_stall_rate();
       "core_reset": test_core_reset();
       "axil_reset": test_axil_reset();
       "reset_edges": test_reset_edges();
