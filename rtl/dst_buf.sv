@@ -2,7 +2,8 @@
 //
 // The mask encoder has the write port first. A word read for lane_tx leaves
 // the SRAM in the second cycle after the request and is registered as the
-// slice's write data, unless the metadata beat takes the register instead.
+// slice's write data, unless the metadata beat takes the register instead or
+// lane_tx parks the word until it has a credit.
 
 module dst_buf (
   input  logic         clk,
@@ -21,6 +22,9 @@ module dst_buf (
   input  logic         read_request,
   input  logic [6:0]   read_address,
   output logic         read_arrived,
+
+  input  logic         park_push,
+  input  logic         park_pop,
 
   input  logic         meta_select,
   input  logic [127:0] meta_data,
@@ -81,8 +85,37 @@ module dst_buf (
     );
   end
 
+  // Parked words
+  logic [1:0][127:0] parked;
+  logic              park_head;
+  logic              park_tail;
+  logic [127:0]      held_data;
+
   always_ff @(posedge clk) begin
-    lane_data <= meta_select ? meta_data : array_data;
+    if (!rst_n) begin
+      park_head <= 1'b0;
+      park_tail <= 1'b0;
+    end else begin
+      if (park_push) begin
+        park_tail <= !park_tail;
+      end
+      if (park_pop) begin
+        park_head <= !park_head;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (park_push) begin
+      parked[park_tail] <= array_data;
+    end
+  end
+
+  // The SRAM's data passes one select only.
+  assign held_data = meta_select ? meta_data : parked[park_head];
+
+  always_ff @(posedge clk) begin
+    lane_data <= (meta_select || park_pop) ? held_data : array_data;
   end
 
 endmodule

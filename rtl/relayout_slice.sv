@@ -357,6 +357,8 @@ module relayout_slice #(
   logic         dst_read_request;
   logic [6:0]   dst_read_address;
   logic         dst_arrived;
+  logic         park_push;
+  logic         park_pop;
   logic [127:0] meta_beat;
   logic [15:0]  meta_strobe;
   logic         meta_taken;
@@ -375,6 +377,8 @@ module relayout_slice #(
     .read_request   (dst_read_request),
     .read_address   (dst_read_address),
     .read_arrived   (dst_arrived),
+    .park_push      (park_push),
+    .park_pop       (park_pop),
     .meta_select    (meta_taken),
     .meta_data      (meta_beat),
     .lane_data      (wr_data)
@@ -406,6 +410,8 @@ module relayout_slice #(
     .read_address (dst_read_address),
     .read_arrived (dst_arrived),
     .dst_released (dst_released),
+    .park_push    (park_push),
+    .park_pop     (park_pop),
     .wr_valid     (wr_valid),
     .wr_strb      (wr_strb),
     .wr_credit    (wr_credit)
