@@ -184,7 +184,9 @@ set ::report [dict create]
 # Uniform code
 # Bit 27 of each metadata word reaches lane_data through an AND with
 # meta_taken whose other input is a tie in meta_enc. That input now takes
-# the NOR of the word's count bits, the AND of their QN outputs.
+# the NOR of the word's count bits, the AND of their QN outputs. Synthesis
+# may fold the AND into the gate that drives lane_data, whose tied input is
+# then taken.
 if {"uniform_code" in $changes} {
   foreach word {0 1 2 3} {
     set bit [expr {32 * $word + 27}]
@@ -197,6 +199,11 @@ if {"uniform_code" in $changes} {
       }
       set gate [driver [$input getNet]]
       if {$gate eq "NULL"} {
+        continue
+      }
+      if {[string match TIELO* [[[$gate getInst] getMaster] getName]]} {
+        set target $input
+        set tie $gate
         continue
       }
       foreach pin [[$gate getInst] getITerms] {
