@@ -68,7 +68,6 @@
       "+test=classes",
       "+test=mixed",
       "+test=stalls",
-      "+test=stall_rate",
       "+test=core_reset",
       "+test=axil_reset",
       "+test=reset_edges",

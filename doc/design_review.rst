@@ -29,9 +29,8 @@ First review
        it has read ahead without a credit in dst_buf, so a lane restarts in
        the cycle in which a credit returns. Read returns are never
        back-pressured, because req_gen reserves ring space for every beat.
-     - Bench runs stalls and stall_rate: long and random stalls on single
-       lanes while the others stream, and every lane's rate after a long
-       stall.
+     - Bench run stalls: long and random stalls on single lanes while the
+       others stream, and every lane's rate after a long stall.
    * - R2
      - high
      - Packed planes with no offset in the metadata: tile 9's data starts
@@ -232,15 +231,15 @@ both levels were routed to GDS and had a whole sign-off run in both modes.
        must write 8 beats in a row, lane 5 held for 400 cycles, random
        fab_wr_ready on every lane, then every lane held for 600 cycles under
        eight-word tiles, after which each must write at least 40 beats in a
-       row. The runs backpressure and random add random readies. Bench run
-       stall_rate holds every lane for 1,500 cycles while each slice
-       converts a run of four four-fragment 8x tiles, with reads returned
-       after one cycle, and then needs a beat in every cycle on every lane
-       from the one in which fab_wr_ready rises until its last beat.
+       row. Its last phase (stall_rate) holds every lane for 1,500 cycles
+       while each slice converts a run of four four-fragment 8x tiles, with
+       reads returned after one cycle, and then needs a beat in every cycle
+       on every lane from the one in which fab_wr_ready rises until its last
+       beat. The runs backpressure and random add random readies.
      - Passes. No beat is lost or repeated, since the hub compares the
        whole memory window and counts every beat. Full rate on the other
        lanes during a stall is checked as the streaks above, and full rate
-       after one by stall_rate.
+       after one by the stall_rate phase.
    * - R2
      - Bench run mixed: a surface that the engine wrote, with mixed fragment
        counts, is converted again behind wait and compared with the

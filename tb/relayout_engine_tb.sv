@@ -1386,7 +1386,10 @@ module relayout_engine_tb;
     case (test_name)
       "classes": test_classes();
       "mixed": test_mixed();
-      "stalls": test_stalls();
+      "stalls": begin
+        test_stalls();
+        test_stall_rate();
+      end
       "stall_rate": test_stall_rate();
       "core_reset": test_core_reset();
       "axil_reset": test_axil_reset();
