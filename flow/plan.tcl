@@ -3,8 +3,8 @@
 # slice_growth is the slice's standard-cell area at global route (taps,
 # spares, clock tree and repair included) over its synthesized cell area with
 # every flop counted as a scan flop, as measured in the second pass: 6,453
-# over 5,594 um2. The slice's outline is sized so that its routed
-# utilization comes out at the specification's 53%.
+# over 5,594 um2. It projects the routed utilization from the netlist at the
+# floorplan.
 # band is the south band's height. In the second pass's engine, 3,963 nets
 # crossed the die's middle, 2,243 of them with every pin within 40 um of the
 # south edge, while an 18 um band has about 1,180 horizontal tracks on M2, M4
@@ -17,11 +17,14 @@
 # column is the west column's width. The slice's shape follows from the
 # engine's 3:2 outline, so the column grows by 1.5 times the band's growth
 # and the slice keeps its outline.
+# slice_width and slice_height are the slice's outline, frozen with the RTL
+# from the first synthesis at 53%.
 array set ::plan {
+  slice_width 108.000
+  slice_height 134.460
   slice_utilization 0.53
   slice_growth 1.15
   slice_margin 0.54
-  engine_aspect 1.5
   engine_margin 1.08
   column 30.0
   band 48.0

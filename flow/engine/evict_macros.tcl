@@ -54,9 +54,21 @@ proc evict_in_channel {x y} {
 }
 
 # The slice under a point, or an empty string
+# After global routing a slice counts with its rows' halo, which holds no
+# site: there the repair put two buffers of a spare scan hop across slice 6
+# in the 0.27 um above it, beyond the last row, and the legaliser found no
+# site for them. engine/global_route.tcl sets evict_rows_halo.
+set ::evict_halo_x 0
+set ::evict_halo_y 0
+if {[info exists ::evict_rows_halo] && $::evict_rows_halo} {
+  set ::evict_halo_x [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
+  set ::evict_halo_y [expr {round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
+}
+
 proc evict_macro_at {x y macros} {
   foreach box $macros {
-    if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+    if {$x > [$box xMin] - $::evict_halo_x && $x < [$box xMax] + $::evict_halo_x
+        && $y > [$box yMin] - $::evict_halo_y && $y < [$box yMax] + $::evict_halo_y} {
       return $box
     }
   }
@@ -68,11 +80,13 @@ source [file join [file dirname [info script]] centroid.tcl]
 # Moves off a slice: past each of its edges, inside the core
 proc evict_moves {box cell core x y gap} {
   set moves {}
+  set gap_x [expr {$gap + $::evict_halo_x}]
+  set gap_y [expr {$gap + $::evict_halo_y}]
   foreach {new_x new_y} [list \
-      [expr {[$box xMin] - $gap - [$cell getDX] / 2}] $y \
-      [expr {[$box xMax] + $gap + [$cell getDX] / 2}] $y \
-      $x [expr {[$box yMin] - $gap - [$cell getDY] / 2}] \
-      $x [expr {[$box yMax] + $gap + [$cell getDY] / 2}]] {
+      [expr {[$box xMin] - $gap_x - [$cell getDX] / 2}] $y \
+      [expr {[$box xMax] + $gap_x + [$cell getDX] / 2}] $y \
+      $x [expr {[$box yMin] - $gap_y - [$cell getDY] / 2}] \
+      $x [expr {[$box yMax] + $gap_y + [$cell getDY] / 2}]] {
     if {$new_x - [$cell getDX] / 2 >= [$core xMin] && $new_x + [$cell getDX] / 2 <= [$core xMax]
         && $new_y - [$cell getDY] / 2 >= [$core yMin] && $new_y + [$cell getDY] / 2 <= [$core yMax]} {
       lappend moves [list $new_x $new_y]

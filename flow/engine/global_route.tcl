@@ -9,6 +9,7 @@ source [file join [file dirname [info script]] .. scripts route_layers.tcl]
 if {[info procs ::global_route_detailed_placement] eq ""} {
   rename ::detailed_placement ::global_route_detailed_placement
   proc ::detailed_placement {args} {
+    set ::evict_rows_halo 1
     source $::env(REPO_DIR)/flow/engine/evict_macros.tcl
     return [::global_route_detailed_placement {*}$args]
   }

@@ -28,41 +28,23 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [master_area $master]}]
   }
 }
-# Spares, the clock tree and repair add cells after the floorplan, so the core
-# is sized for the cell area at routing.
-set core_area [expr {($cell_area * $::plan(slice_growth) + $macro_area) / $::plan(slice_utilization)}]
-
-# Slice shape
-# The engine must come out as a 3:2 rectangle, which fixes the slice's
-# width for a given area. The engine's excess width over 1.5 times its
-# height grows with the slice width, so bisection finds the root.
+# Outline
+# The outline was frozen with the RTL and the limits hold it as a goal, so
+# it is fixed here rather than sized again from this netlist. Spares, the
+# clock tree and repair add cells after the floorplan, so the projected
+# utilization grows the synthesized cell area as the plan measured.
 set margin $::plan(slice_margin)
-set low 10.0
-set high 1000.0
-for {set step 0} {$step < 60} {incr step} {
-  set core_width [expr {($low + $high) / 2}]
-  set core_height [expr {$core_area / $core_width}]
-  lassign [engine_die [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] engine_width engine_height
-  if {$engine_width > $::plan(engine_aspect) * $engine_height} {
-    set high $core_width
-  } else {
-    set low $core_width
-  }
-}
-
-proc round_up {value grid} {
-  return [expr {$grid * ceil($value / $grid - 1e-9)}]
-}
-set die_width [round_up [expr {$core_width + 2 * $margin}] $::plan(slice_grid_x)]
-set die_height [round_up [expr {$core_area / ($die_width - 2 * $margin) + 2 * $margin}] $::plan(slice_grid_y)]
-set die_width [format %.3f $die_width]
-set die_height [format %.3f $die_height]
+set die_width [format %.3f $::plan(slice_width)]
+set die_height [format %.3f $::plan(slice_height)]
+set core_area [expr {($die_width - 2 * $margin) * ($die_height - 2 * $margin)}]
+set projected [expr {($cell_area * $::plan(slice_growth) + $macro_area) / $core_area}]
 
 set ::env(DIE_AREA) [list 0 0 $die_width $die_height]
 set ::env(CORE_AREA) [list $margin $margin [format %.3f [expr {$die_width - $margin}]] [format %.3f [expr {$die_height - $margin}]]]
 
-puts [format "Slice outline: cells %.1f um2 (%d flops as SDFHx1), times %.2f, SRAMs %.1f um2, core %.1f um2 at %.0f%%" \
-  $cell_area $flops $::plan(slice_growth) $macro_area $core_area [expr {100 * $::plan(slice_utilization)}]]
+puts [format "Slice outline: cells %.1f um2 (%d flops as SDFHx1), times %.2f, SRAMs %.1f um2, core %.1f um2, projected %.1f%% against %.0f%%" \
+  $cell_area $flops $::plan(slice_growth) $macro_area $core_area [expr {100 * $projected}] \
+  [expr {100 * $::plan(slice_utilization)}]]
 puts "Slice outline: die $::env(DIE_AREA), core $::env(CORE_AREA)"
 lassign [engine_die $die_width $die_height] engine_width engine_height
 puts [format "Slice outline: engine die %.1f x %.1f um" $engine_width $engine_height]
