@@ -2,9 +2,9 @@
 
 # slice_growth is the slice's standard-cell area at global route (taps,
 # spares, clock tree and repair included) over its synthesized cell area with
-# every flop counted as a scan flop, as measured in the second pass: 6,453
-# over 5,594 um2. It projects the routed utilization from the netlist at the
-# floorplan.
+# every flop counted as a scan flop and the taps: 6,625.5 over 5,860.2 um2
+# on the slice with parked words (1.15 in the second pass). It projects the
+# routed utilization from the netlist at the floorplan.
 # band is the south band's height. In the second pass's engine, 3,963 nets
 # crossed the die's middle, 2,243 of them with every pin within 40 um of the
 # south edge, while an 18 um band has about 1,180 horizontal tracks on M2, M4
@@ -23,7 +23,7 @@ array set ::plan {
   slice_width 108.000
   slice_height 134.460
   slice_utilization 0.53
-  slice_growth 1.15
+  slice_growth 1.13
   slice_margin 0.54
   engine_margin 1.08
   column 30.0

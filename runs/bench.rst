@@ -269,3 +269,15 @@ Bench 61a8591 adds the four-cycle resets. On it the first draw again caught
 (191 s). The second draw, coverage and the slice's gate-level check were not
 run again on 61a8591.
 
+
+With lane_tx's parked words (4a629e7) and the stall_rate phase in the stalls
+run (c52e4cb), ``signoff run signoff/engine.toml --only
+lock,design,bench,mutants,coverage -j 4`` gave 100% of lines, 99.7% of
+branches, and caught 28 of 30 and 19 of 20 mutants (639 s). Survivors 20
+and 90 are the two above. The new survivor, 10, holds lane_tx's gap register
+at 0, the empty read cycle left for a run's metadata beat. With parked
+words that cycle is no longer needed, since a word that arrives while the
+metadata beat goes out waits in dst_buf, so no port shows the mutant. A
+bench build with gap tied to 0 passed classes, mixed, stalls, errors, small,
+workload, large and random with the same figures (tile_cycles 39, 112 and
+113 B a cycle). The register is redundant logic that the laid-out RTL keeps.
