@@ -362,6 +362,33 @@ left out.
      - 8 violations after 20 iterations, 0 after the routing ECO
      -
      -
+   * - slice closure round 11, outline sized from the netlist (dropped)
+     - 4a629e7
+     - routed, sign-off
+     - +8.8
+     - 0
+     - hold +6.4
+     - 0 violations; SIGNOFF FAIL on die_area_um2 15,021 against 14,522
+     - 6,510.1 um2 of cells
+     - 109.728 x 136.890 um
+   * - slice closure round 11, frozen outline
+     - 4a629e7
+     - routed, sign-off
+     - +27.2
+     - 0
+     - hold +6.8
+     - 0 violations after 5 iterations; SIGNOFF PASS
+     - 41,789 synth, 6,571.5 um2 of cells
+     - 54.3% at global routing
+   * - engine closure round 11, calibrated repair after global routing
+     - 4a629e7
+     - global routing, repaired
+     - -161.7 before repair
+     - -55,365
+     - hold -5.6 before repair
+     - 0 overflow; repair not ended
+     -
+     -
 
 Records:
 
@@ -406,6 +433,10 @@ Records:
 - closure_round10.rst: round 9's engine signed off in full, its
   extraction against the repair's estimates net by net, the slice routed
   and signed off on its new tree, and the engine built again on it.
+- closure_round11.rst: lane_tx's parked words for a lane's rate after a
+  stall, the planned stat_ptr_err arcs, the SRAM derate in flat timing, the
+  frozen slice outline, and both levels and the respin's slice laid out
+  again on them.
 - respin_eco.rst: the slice's metal ECO from spare cells, its routing,
   counts and timing, and its whole sign-off.
 - respin_rtl.rst: the metal respin's RTL and testbench patches, the

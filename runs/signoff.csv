@@ -15,21 +15,21 @@ engine,setup_slack_ns,-0.16525
 engine,synth_cells,36860
 engine,timed_endpoints,55844
 engine,wire_length_um,1.49654e+06
-slice,bench_read_bytes_per_cycle,110
-slice,bench_tile_cycles,40
-slice,bench_write_bytes_per_cycle,111
-slice,cell_area_um2,6243.45
+slice,bench_read_bytes_per_cycle,112
+slice,bench_tile_cycles,39
+slice,bench_write_bytes_per_cycle,113
+slice,cell_area_um2,6571.48
 slice,core_area_um2,14261
 slice,die_area_um2,14521.7
 slice,excepted_endpoints,0
 slice,exceptions,2
-slice,hold_slack_ns,0.005721
+slice,hold_slack_ns,0.006836
 slice,period_ns,0.909
-slice,power_mw,63.0361
-slice,setup_slack_ns,0.015104
-slice,synth_cells,40111
-slice,timed_endpoints,30116
-slice,wire_length_um,310323
+slice,power_mw,66.2147
+slice,setup_slack_ns,0.027219
+slice,synth_cells,41789
+slice,timed_endpoints,31044
+slice,wire_length_um,320351
 slice_respin,bench_read_bytes_per_cycle,110
 slice_respin,bench_tile_cycles,40
 slice_respin,bench_write_bytes_per_cycle,111

@@ -76,15 +76,16 @@ except = [
   "net18",
   "net23",
   # tie nets of the spare clusters used, less the inputs that the ECO takes
+  "spare_r0c4_low",
   "spare_r0c5_low",
-  "spare_r1c2_low",
-  "spare_r1c3_low",
   "spare_r1c4_low",
   "spare_r1c5_low",
+  "spare_r2c1_low",
+  "spare_r2c2_low",
   # nets that gain a spare's pin (the port also loses the kept tie) and are
-  # routed again; 11 of their old vias moved to another access point of the
-  # same pin
-  "scan_1_752",
+  # routed again; some of their old vias may move to another access point of
+  # the same pin
+  "scan_2_678",
   "stat_ptr_err",
   "u_fmask_dec/_0478_",
   "u_meta_enc/_000_",
@@ -99,10 +100,10 @@ except = [
   "u_meta_enc/_082_",
   "u_meta_enc/_107_",
   "u_meta_enc/_108_",
-  "u_req_gen/_05453_",
+  "u_req_gen/_05906_",
   "u_tile_ctl/_0012_",
 ]
-reason = "the ECO's V1 vias onto M1 pins: every spare pin that it wires draws a new M1 enclosure, every pin that leaves a tie loses one, and the nets routed again for a new load moved 11 vias to another access point of the same pin (eco/slice_eco_splice.tcl lists each via)"
+reason = "the ECO's V1 vias onto M1 pins: every spare pin that it wires draws a new M1 enclosure, every pin that leaves a tie loses one, and the nets routed again for a new load may move vias to another access point of the same pin (eco/slice_eco_splice.tcl lists each via)"
 
 [[goal]]
 figure = "cells_added"
