@@ -68,7 +68,9 @@ chain, and stays both.
    * - hold_nets.py
      - turns every other net of the scratch copy into a special net, so
        that its wires are fixed shapes, and trims the spare tie nets of the
-       branches to the inputs that the ECO takes
+       branches to the inputs that the ECO takes: the vias onto those
+       inputs go, and each wire that they leave open is cut back to the
+       nearest branch (tests/test_hold_nets.py)
    * - slice_eco_route.tcl
      - routes the touched nets in the scratch copy on M2 to M5, and fails
        on any violation left there

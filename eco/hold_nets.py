@@ -129,79 +129,135 @@ def on_segment(point, start, end):
 
 
 def trim(name, wiring, lost, pins, widths, vias, units):
-    """The wiring less the vias onto the lost pins and every branch left open by them.
+    """The wiring less the vias onto the lost pins and every stub left open by them.
 
-    A path goes when one of its ends touches nothing: no other path and no
-    shape of a pin that the net keeps.
+    The wiring is cut into pieces: single wire segments, split wherever
+    another piece ends or a via stands on them, vias and patches. The vias
+    onto lost pins go first. Then a segment goes while one of its ends
+    touches no other segment or via on its layer and no shape of a pin that
+    the net keeps, a via while one of its two layers touches none, and a
+    patch while its point touches none (a patch counts for nothing else). What is left is written one piece a
+    path, at the coordinates and end extensions of the wiring.
     """
-    paths = paths_of(wiring)
-    geometry = []
-    for path in paths:
+    pieces = []
+    for path in paths_of(wiring):
         tokens = re.findall(r"\S+", path.replace("(", " ( ").replace(")", " ) "))
         layer = tokens[0]
-        start = None
+        if layer not in widths:
+            raise DefError(f"{name}: unknown routing layer {layer}")
         point = None
-        segments = []
-        placed = []
-        rect = False
+        extension = None
         index = 1
         while index < len(tokens):
             token = tokens[index]
             if token == "(":
                 close = tokens.index(")", index)
                 values = tokens[index + 1:close]
+                if len(values) not in (2, 3) or (point is None and "*" in values[:2]):
+                    raise DefError(f"{name}: bad point {values}")
                 x = point[0] if values[0] == "*" else int(values[0])
                 y = point[1] if values[1] == "*" else int(values[1])
-                if point is not None:
-                    segments.append((layer, point, (x, y)))
+                new_extension = values[2] if len(values) == 3 else None
+                if point is not None and (x, y) != point:
+                    if x != point[0] and y != point[1]:
+                        raise DefError(f"{name}: diagonal wire")
+                    pieces.append({"kind": "segment", "layer": layer, "ends": [(point, extension), ((x, y), new_extension)]})
                 point = (x, y)
-                if start is None:
-                    start = (layer, point)
+                extension = new_extension
                 index = close + 1
             elif token == "RECT":
-                rect = True
+                if point is None or tokens[index + 1] != "(" or tokens[index + 6] != ")":
+                    raise DefError(f"{name}: bad RECT")
+                pieces.append({"kind": "patch", "layer": layer, "point": point,
+                               "box": " ".join(tokens[index + 2:index + 6])})
                 index += 7
             elif token == "TAPER":
                 index += 1
+            elif token in ("MASK", "VIRTUAL", "TAPERRULE", "STYLE"):
+                raise DefError(f"{name}: {token} is not handled")
             else:
+                if token not in vias:
+                    raise DefError(f"{name}: unknown via {token}")
+                if point is None:
+                    raise DefError(f"{name}: via {token} without a point")
                 routing = [layer_name for layer_name in vias[token] if layer_name in widths]
-                placed.append((token, routing[0], routing[1], point))
+                if layer not in routing or len(routing) != 2:
+                    raise DefError(f"{name}: via {token} does not join {layer}")
+                pieces.append({"kind": "via", "name": token, "layer": layer, "layers": routing, "point": point})
                 layer = routing[1] if routing[0] == layer else routing[0]
+                extension = None
                 index += 1
-        ends = [start] if rect else [start, (layer, point)]
-        geometry.append({"segments": segments, "vias": placed, "ends": ends, "rect": rect})
 
-    alive = [True] * len(paths)
-    for index, item in enumerate(geometry):
-        if any(bottom == "M1" and point in lost for _, bottom, _, point in item["vias"]):
-            alive[index] = False
+    # Split the segments wherever another piece ends or a via stands
+    stops = {}
+    for piece in pieces:
+        if piece["kind"] == "segment":
+            for point, _ in piece["ends"]:
+                stops.setdefault(piece["layer"], set()).add(point)
+        elif piece["kind"] == "via":
+            for layer_name in piece["layers"]:
+                stops.setdefault(layer_name, set()).add(piece["point"])
+    split = []
+    for piece in pieces:
+        if piece["kind"] != "segment":
+            split.append(piece)
+            continue
+        (start, start_extension), (end, end_extension) = piece["ends"]
+        inner = sorted((point for point in stops.get(piece["layer"], ())
+                        if point not in (start, end) and on_segment(point, start, end)),
+                       key=lambda point: abs(point[0] - start[0]) + abs(point[1] - start[1]))
+        chain = [(start, start_extension)] + [(point, None) for point in inner] + [(end, end_extension)]
+        for first, second in zip(chain, chain[1:]):
+            split.append({"kind": "segment", "layer": piece["layer"], "ends": [first, second]})
+    pieces = split
 
-    def covered(layer, point, skip):
-        for index, item in enumerate(geometry):
-            if index == skip or not alive[index] or item["rect"]:
+    alive = [not (piece["kind"] == "via" and piece["layers"][0] == "M1" and piece["point"] in lost)
+             for piece in pieces]
+
+    def touches(layer, point, skip):
+        if any(pin_layer == layer and x0 <= point[0] <= x1 and y0 <= point[1] <= y1
+               for pin_layer, x0, y0, x1, y1 in pins):
+            return True
+        for index, piece in enumerate(pieces):
+            if index == skip or not alive[index]:
                 continue
-            if any(segment_layer == layer and on_segment(point, start, end)
-                   for segment_layer, start, end in item["segments"]):
+            if piece["kind"] == "segment" and piece["layer"] == layer \
+                    and on_segment(point, piece["ends"][0][0], piece["ends"][1][0]):
                 return True
-            if any(via_point == point and layer in (bottom, top) for _, bottom, top, via_point in item["vias"]):
+            if piece["kind"] == "via" and piece["point"] == point and layer in piece["layers"]:
                 return True
         return False
 
     changed = True
     while changed:
         changed = False
-        for index, item in enumerate(geometry):
+        for index, piece in enumerate(pieces):
             if not alive[index]:
                 continue
-            for layer, point in item["ends"]:
-                pin = any(pin_layer == layer and x0 <= point[0] <= x1 and y0 <= point[1] <= y1
-                          for pin_layer, x0, y0, x1, y1 in pins)
-                if not pin and not covered(layer, point, index):
-                    alive[index] = False
-                    changed = True
-                    break
-    kept = [path for path, keep in zip(paths, alive) if keep]
-    return kept, len(paths) - len(kept)
+            if piece["kind"] == "segment":
+                ends = [(piece["layer"], point) for point, _ in piece["ends"]]
+            elif piece["kind"] == "via":
+                ends = [(layer_name, piece["point"]) for layer_name in piece["layers"]]
+            else:
+                ends = [(piece["layer"], piece["point"])]
+            if not all(touches(layer, point, index) for layer, point in ends):
+                alive[index] = False
+                changed = True
+
+    def point_text(point, extension):
+        return f"( {point[0]} {point[1]}{'' if extension is None else ' ' + extension} )"
+
+    kept = []
+    for piece, keep in zip(pieces, alive):
+        if not keep:
+            continue
+        if piece["kind"] == "segment":
+            kept.append(f"{piece['layer']} " + " ".join(point_text(*end) for end in piece["ends"]))
+        elif piece["kind"] == "via":
+            kept.append(f"{piece['layer']} {point_text(piece['point'], None)} {piece['name']}")
+        else:
+            kept.append(f"{piece['layer']} {point_text(piece['point'], None)} RECT ( {piece['box']} )")
+    return kept, alive.count(False)
 
 
 def special_wiring(boxes, placed):
@@ -305,7 +361,7 @@ def main():
         Path(arguments.trimmed).write_text(f"NETS {len(trimmed)} ;\n" + "\n".join(entry for entry, _ in trimmed)
                                            + "\nEND NETS\n")
     for entry, removed in trimmed:
-        print(f"hold_nets: {entry.split()[1]} trimmed by {removed} paths")
+        print(f"hold_nets: {entry.split()[1]} trimmed, {removed} wire pieces removed")
     print(f"hold_nets: {held} nets held as special nets, {len(routed)} left to route")
     return 0
 
