@@ -437,6 +437,9 @@ Records:
   stall, the planned stat_ptr_err arcs, the SRAM derate in flat timing, the
   frozen slice outline, and both levels and the respin's slice laid out
   again on them.
+- closure_round12.rst: the respin ECO's trim of the spare tie nets, the
+  respin's slice signed off, the respin's stat_ptr_err arc at equal loads,
+  and round 11's engine repaired and routed.
 - respin_eco.rst: the slice's metal ECO from spare cells, its routing,
   counts and timing, and its whole sign-off.
 - respin_rtl.rst: the metal respin's RTL and testbench patches, the

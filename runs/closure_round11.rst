@@ -200,11 +200,12 @@ nets), on the die area goal, and on two spare tie nets that the trim had
 cut off from a flop's D (spare_r0c4_low and spare_r1c3_low in lvs, routing
 and parasitics). The except list now names this round's nets. On the slice
 of the frozen outline the ECO took 13 spares and routed its 28 nets to 0
-violations, and the respin's arc on stat_ptr_err against the planned one
-is (SS, loads 1.44 to 92.16 fF)::
-
-    cell_rise planned 296.3 300.5 308.2 323.0 ..., respin minus planned: -7.1 -3.9 -0.5 3.6 11.4 26.8 57.5 ps
-    cell_fall planned 295.1 298.8 305.1 316.6 ..., respin minus planned: -7.0 -4.2 -0.8 2.8 8.4 19.6 41.8 ps
+violations. The comparison of the respin's arc on stat_ptr_err with the
+planned one that stood here set the two tables side by side entry by
+entry, but the respin's Liberty indexes its loads from 2.88 to 184.32 fF
+and the planned arc from 1.44 to 92.16 fF, so each difference paired two
+loads; at equal loads the respin's arc is the faster
+(runs/closure_round12.rst).
 
 ``signoff run signoff/slice_respin.toml -j 5 --record`` gave::
 

@@ -30,18 +30,18 @@ slice,setup_slack_ns,0.027219
 slice,synth_cells,41789
 slice,timed_endpoints,31044
 slice,wire_length_um,320351
-slice_respin,bench_read_bytes_per_cycle,110
-slice_respin,bench_tile_cycles,40
-slice_respin,bench_write_bytes_per_cycle,111
-slice_respin,cell_area_um2,6436.9
+slice_respin,bench_read_bytes_per_cycle,112
+slice_respin,bench_tile_cycles,39
+slice_respin,bench_write_bytes_per_cycle,113
+slice_respin,cell_area_um2,6571.48
 slice_respin,core_area_um2,14261
 slice_respin,die_area_um2,14521.7
 slice_respin,excepted_endpoints,0
 slice_respin,exceptions,2
-slice_respin,hold_slack_ns,0.002724
+slice_respin,hold_slack_ns,0.006836
 slice_respin,period_ns,0.909
-slice_respin,power_mw,57.3505
-slice_respin,setup_slack_ns,0.019345
-slice_respin,synth_cells,40201
-slice_respin,timed_endpoints,29590
-slice_respin,wire_length_um,315374
+slice_respin,power_mw,66.2152
+slice_respin,setup_slack_ns,0.027608
+slice_respin,synth_cells,41554
+slice_respin,timed_endpoints,31048
+slice_respin,wire_length_um,320686
