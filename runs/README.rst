@@ -389,6 +389,25 @@ left out.
      - 0 overflow; repair not ended
      -
      -
+   * - respin slice closure round 12, on round 11's slice
+     - 4a629e7 with the respin's patches
+     - routed, sign-off
+     - +27.6
+     - 0
+     - hold +6.8
+     - 28 ECO nets routed to 0 violations; SIGNOFF PASS
+     - 41,554 synth, 6,571.5 um2 of cells
+     - 14,521.7 um2 die
+   * - engine closure round 12, calibrated repair after global routing
+     - 4a629e7
+     - global routing, repaired
+     - -121.1
+     - -1,014
+     - hold -5.6
+     - 0 overflow; detailed routing 10,161 violations after 5 iterations,
+       not ended
+     -
+     -
 
 Records:
 

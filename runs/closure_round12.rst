@@ -2,8 +2,9 @@ Closure pass, twelfth round
 ===========================
 
 This round mends the respin ECO's trim of the spare tie nets, builds and
-signs off the respin's slice on closure round 11's slice, and repairs
-round 11's engine (RTL 4a629e7) after global routing again.
+signs off the respin's slice on closure round 11's slice, repairs round
+11's engine (RTL 4a629e7) after global routing again, and starts its
+detailed routing, which had not ended when the round closed.
 
 The build folder of round 11 survived, less the engine's 5_1_grt.odb,
 which make deleted when round 11's repair after global routing was
@@ -208,3 +209,63 @@ register, timed with the planned arcs, meet in the same session:
 Slice 7's path, the farthest, takes 424.4 ps from the slice's clock pin
 to stat_ptr_err and 408.5 ps through five buffers and u_regs's OR4 and
 OA21 to the register, whose clock arrives 136.5 ps after the slice's.
+
+The worst path ends on a net of 49.6 fF from the top's AND2x6 ``_2003_``
+to g_slice_port[7]'s register, with 686 ps of slew and 228.4 ps of wire
+delay at the register's D: 1,253.7 ps of arrival at the gate against
+1,482.2 ps at the pin. The net stands over the 320 ps slew limit after
+the repair; whether the setup repair's last buffering or the legalizing
+route after it left it so was not traced.
+
+.. image:: images/engine_grt_round12.png
+   :width: 600
+   :alt: relayout_engine after global routing and repair, closure round 12
+
+The engine after global routing and repair (``make engine-image
+CHECK_STAGE=5_1_grt``): the eight slices in two rows, and the top's
+cells in the south band, the west column and the channels.
+
+Engine: detailed routing
+------------------------
+
+``make ENGINE_TIMING_ECO_RUN=0 engine-route`` was started at 01:52 on the
+Makefile's 14 threads, with the timing ECO after routing set to restore
+only, since the whole ECO routes every net again. The router's counts at
+the end of each iteration:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+   * - violations
+     - 72,777
+     - 30,538
+     - 26,957
+     - 12,959
+     - 10,161
+
+Iteration 0 took about 50 minutes beside a clean-clone CI run, and
+iterations 1 to 4 about 25 to 45 minutes each; round 9's engine took 1 h
+46 min for iterations 0 to 12. The routing was still in its fifth
+iteration when this record was written, at 3 h 30 min, and a routing of
+20 iterations plus the flow's routing ECO, final stage and sign-off would
+have ended after the session, so this round has no routed engine. The
+repaired database after global routing (5_1_grt.odb and route.guide) is
+the start of the next run.
+
+Not run
+-------
+
+- The engine on this RTL was not routed, so there is no engine sign-off,
+  no flat timing with SPEF (with or without the SRAM derate) and no clock
+  measure over it, and the respin's engine, which is the base engine's
+  routed database with the respin slice's views, was not built or signed
+  off. The PTR_ERR nets are timed above in the base only (signoff/pending,
+  respin_ptr_err).
+- ``make signoff`` was not run end to end.
