@@ -392,8 +392,8 @@ Each fabric bit is registered beside its pin. fab_coll holds four beats of
 each write lane, so a lane keeps one beat a cycle while its ready is high and
 loses nothing when it drops. A slice parks the two words that it has read
 ahead when its credits run out, so after a stall of any length its lane sends
-a beat in every cycle from the one in which ready rises until its converted
-data has been sent.
+a beat in every cycle from the one in which ready rises until it has sent the
+converted tiles whose bases it holds.
 
 Hub interface table
 -------------------

@@ -1,11 +1,15 @@
 // AXI4-Lite slave of the register block
 //
-// We take one access at a time, with the write address and data in either
-// order, and perform a write ahead of a read that is pending with it. The
-// access is passed to regs in the core domain by a four-phase req/ack
-// handshake over timed paths, since axil_clk is clk divided by two. The core
-// reset chain is read directly: while it is asserted the readies stay low,
-// and an access held across it is answered SLVERR without being performed.
+// The front takes one access at a time, with the write address and data in
+// either order, and performs a write ahead of a read that is pending with it.
+// The access is passed to regs in the core domain by a four-phase req/ack
+// handshake over timed paths, since axil_clk is clk divided by two. The
+// readies are registered on axil_clk from the core reset chain's block, which
+// is high from the cycle in which its first chain flop asserts until the chain
+// has released: awready, wready and arready fall at the first axil_clk edge
+// after the first chain flop asserts and rise at the first edge after the
+// chain has released. An access held across a core reset is answered SLVERR
+// without being performed.
 
 module axil_front (
   input  logic        axil_clk,
