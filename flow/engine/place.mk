@@ -6,6 +6,19 @@
 # The stock metrics reports take minutes a stage here, and the flow's own
 # timing report covers them.
 export PLACE_DENSITY = 0.60
+# One site of padding on each side of every cell, in global and detailed
+# placement, as in the slice. Without it, detailed routing of closure round
+# 12's engine had 8,663 violations after its fifth iteration (1,521 in round
+# 9) and took 25 to 50 minutes an iteration. 8,055 of those markers lay in
+# the band under slice 1, x = 160 to 280 um and y = 24 to 48.9 um. There,
+# quarter 1 of five lanes' write FIFOs, slice 1's port registers and their
+# clock and wire buffers fill 53% to 75% of the three 20 by 8 um windows at
+# x = 180 to 240 um, y = 40 to 48 um, with 9.1 to 12.7 signal pins per um2
+# (the 5_1_grt database). Most of the markers there are end-of-line
+# keep-outs and shorts on M2 to M4 (1,307 keep-outs and 912 shorts on M4,
+# 1,274 shorts and 924 keep-outs on M2).
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1

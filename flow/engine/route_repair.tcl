@@ -92,10 +92,14 @@ proc route_repair_design {pass} {
     if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
       set pin [get_pins -quiet $name]
       if {$pin eq ""} {
-        set pin [get_ports -quiet $name]
-      }
-      if {$pin eq ""} {
-        error "route_repair: no pin or port $name in $report"
+        # get_nets -of_objects takes no port (STA-0100): a port's net is
+        # taken from its block terminal.
+        set bterm [[ord::get_db_block] findBTerm $name]
+        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+          error "route_repair: no pin or port $name in $report"
+        }
+        dict set repair [[$bterm getNet] getName] 1
+        continue
       }
       foreach net [get_nets -quiet -of_objects $pin] {
         dict set repair [get_full_name $net] 1
