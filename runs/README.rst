@@ -404,8 +404,19 @@ left out.
      - -121.1
      - -1,014
      - hold -5.6
-     - 0 overflow; detailed routing 10,161 violations after 5 iterations,
-       not ended
+     - 0 overflow; detailed routing 8,663 violations after 6 iterations,
+       ended by the session (runs/closure_round13.rst)
+     -
+     -
+   * - engine closure round 13, one site of cell padding, calibrated
+       repair after global routing
+     - 4a629e7
+     - global routing, repaired
+     - -86.9
+     - -857
+     - hold -7.4
+     - 0 overflow, 24.13%; detailed routing 4,771 violations after 6
+       iterations, not ended
      -
      -
 
@@ -458,7 +469,11 @@ Records:
   again on them.
 - closure_round12.rst: the respin ECO's trim of the spare tie nets, the
   respin's slice signed off, the respin's stat_ptr_err arc at equal loads,
-  and round 11's engine repaired and routed.
+  and round 11's engine repaired after global routing and its detailed
+  routing, which did not end.
+- closure_round13.rst: where round 12's detailed routing stuck, the
+  engine placed again with cell padding, the repair's stop on a port, and
+  the engine's global and detailed routing.
 - respin_eco.rst: the slice's metal ECO from spare cells, its routing,
   counts and timing, and its whole sign-off.
 - respin_rtl.rst: the metal respin's RTL and testbench patches, the

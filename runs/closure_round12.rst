@@ -256,8 +256,9 @@ iterations 1 to 4 about 25 to 45 minutes each; round 9's engine took 1 h
 iteration when this record was written, at 3 h 30 min, and a routing of
 20 iterations plus the flow's routing ECO, final stage and sign-off would
 have ended after the session, so this round has no routed engine. The
-repaired database after global routing (5_1_grt.odb and route.guide) is
-the start of the next run.
+routing ended with the session in its sixth iteration;
+runs/closure_round13.rst gives its last counts, where its violations lay,
+and the new placement that replaced this round's databases.
 
 Not run
 -------
