@@ -1,8 +1,8 @@
 Closure pass, thirteenth round
 ==============================
 
-This round finds why the engine's detailed routing of round 12 converged
-so slowly, lays the engine out again from its placement with one site of
+This round looks at where the engine's detailed routing of round 12
+stuck, lays the engine out again from its placement with one site of
 cell padding, mends a fault of the repair after global routing that the
 new placement brought out, and routes the engine again. The RTL is that of
 4a629e7, and the slice and its views are round 11's.
@@ -187,7 +187,8 @@ Engine: detailed routing
 
 ``make ENGINE_TIMING_ECO_RUN=0 engine-route`` was started at 08:15 on the
 Makefile's 14 threads from the repaired database, with only short scratch
-sessions on one thread beside it. The router's counts at the end of each
+sessions on one thread beside it until iteration 6, which shared the
+machine with a clean-clone CI run. The router's counts at the end of each
 iteration, with round 12's and round 9's (runs/closure_round9.rst):
 
 .. list-table::
