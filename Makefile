@@ -230,8 +230,18 @@ $(ENGINE_RESULTS)/5_1_grt.odb: $(ENGINE_RESULTS)/4_cts.odb flow/engine/route.mk 
 
 # Detailed routing, then the ECO for what it leaves (engine/route_eco.tcl).
 # The routed database is kept as 5_2_route_clean.odb for the timing ECO.
-$(ENGINE_RESULTS)/5_2_route_clean.odb: $(ENGINE_RESULTS)/5_1_grt.odb flow/engine/route_eco.tcl
-	$(call orfs,engine,do-5_2_route,NUM_CORES=$(ENGINE_ROUTE_CORES) $(ENGINE_EARLY))
+# ENGINE_ROUTE_RESUME=1 takes up a detailed routing that was stopped, from
+# the last iteration that it saved (engine/route_resume.tcl).
+ENGINE_ROUTE_RESUME ?= 0
+ifeq ($(ENGINE_ROUTE_RESUME),1)
+ENGINE_DETAILED_ROUTE = $(call orfs,engine,run,RUN_SCRIPT=$(CURDIR)/flow/engine/route_resume.tcl \
+	RUN_LOG_NAME_STEM=5_2_route_resume NUM_CORES=$(ENGINE_ROUTE_CORES) $(ENGINE_EARLY))
+else
+ENGINE_DETAILED_ROUTE = $(call orfs,engine,do-5_2_route,NUM_CORES=$(ENGINE_ROUTE_CORES) $(ENGINE_EARLY))
+endif
+$(ENGINE_RESULTS)/5_2_route_clean.odb: $(ENGINE_RESULTS)/5_1_grt.odb flow/engine/route_eco.tcl \
+		flow/engine/route_snapshot.tcl flow/engine/route_resume.tcl
+	$(ENGINE_DETAILED_ROUTE)
 	rm -f $(ENGINE_RESULTS)/5_2_route_eco_nets.txt
 	for start in $$(seq 0 $(ROUTE_ECO_RETRIES)); do \
 		$(call orfs,engine,run,RUN_SCRIPT=$(CURDIR)/flow/engine/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco \

@@ -72,6 +72,10 @@ export ENABLE_RESISTANCE_AWARE = 1
 # iterations. The Makefile starts it again when the router stops on a pin
 # without an access point (DRT-1231).
 export DETAILED_ROUTE_END_ITERATION = 19
+# The router writes a database after each iteration (engine/
+# route_snapshot.tcl), from which engine/route_resume.tcl goes on when a
+# run is stopped before it ends.
+export PRE_DETAIL_ROUTE_TCL = $(REPO)/flow/engine/route_snapshot.tcl
 export ROUTE_ECO_END_ITERATION = 20
 
 # Final netlist
