@@ -7,10 +7,11 @@
 # routes on with the same arguments, and the routing ECO and the stages
 # after it follow as usual.
 #
-# The router counts its iterations from 0 again. On a database whose nets
-# are all routed, iterations 0 to 2 keep every routed net and only check
-# the design (the router's incremental mode); from iteration 3 it repairs
-# violations. drt_snapshot/done.txt holds how many iterations the databases
+# The router counts its iterations from 0 again. In the router's source
+# (FlexDR::main), iterations 0 to 2, which in a new run rip up every net,
+# run in its incremental mode when nets are already routed: they keep every
+# routed net and route only nets without wires. Repair of the violations
+# starts at iteration 3. drt_snapshot/done.txt holds how many iterations the databases
 # of the folder follow on from, so that a run that is resumed more than once
 # still ends after DETAILED_ROUTE_END_ITERATION iterations in all. This
 # differs from one uninterrupted run: the resumed run starts its schedule of
@@ -40,25 +41,28 @@ if {[file exists $done_file]} {
 }
 set done [expr {$before + $last + 1}]
 set end_all [expr {$::env(DETAILED_ROUTE_END_ITERATION) + 1}]
-# Iterations 0 to 2 only check, so the run needs 3 more than are left.
+# Iterations 0 to 2 repair nothing, so the run needs 3 more than are left.
 set end_iter [expr {max(3, 2 + $end_all - $done)}]
 puts "route_resume: drt_iter$last.odb, $done iterations done of $end_all, -droute_end_iter $end_iter"
 
-# The database is taken out of the folder before the folder is emptied for
-# this run's iterations.
-set input [file join $::env(RESULTS_DIR) 5_2_route_resume_in.odb]
-file rename -force [file join $snapshot_dir drt_iter$last.odb] $input
-load_design [file tail $input] 5_1_grt.sdc
+# The folder starts again for this run: it holds done.txt and the chosen
+# database as drt_iter2.odb, which by the count in done.txt follows on from
+# the same number of iterations, so that a resume of this run before it has
+# written anything starts from the same place. The router later writes its
+# own iteration 2 over that file, after the database has been read.
+set previous ${snapshot_dir}_previous
+file delete -force $previous
+file rename $snapshot_dir $previous
+file mkdir $snapshot_dir
+set fh [open $done_file w]
+puts $fh [expr {$done - 3}]
+close $fh
+file rename [file join $previous drt_iter$last.odb] [file join $snapshot_dir drt_iter2.odb]
+file delete -force $previous
+load_design drt_snapshot/drt_iter2.odb 5_1_grt.sdc
 if {![grt::have_routes]} {
   error "route_resume: drt_iter$last.odb holds no global routes"
 }
-file delete -force $snapshot_dir
-file mkdir $snapshot_dir
-set fh [open $done_file w]
-# A database that this run writes after its iteration j follows on from
-# done - 3 + j + 1 iterations in all (iterations 0 to 2 do no repair).
-puts $fh [expr {$done - 3}]
-close $fh
 set_debug_level DRT snapshot 1
 detailed_route_debug -snapshot_dir $snapshot_dir
 
