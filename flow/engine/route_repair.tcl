@@ -152,15 +152,31 @@ route_repair_report "after repair_design"
 # platform's values, the estimate is at or under the extraction's
 # resistance on 59% of all nets and 90% of those over 1 kohm, and at or
 # under its capacitance on 65% and 92%.
+# HOLD_REPAIR_CELLS frees the same cells for hold repair as at the tree
+# (scripts/cts_repair.tcl).
+proc route_repair_hold {} {
+  if {![env_var_exists_and_non_empty HOLD_REPAIR_CELLS]} {
+    repair_timing_helper -skip_buffer_removal -hold
+    return
+  }
+  set cells [get_lib_cells $::env(HOLD_REPAIR_CELLS)]
+  if {[llength $cells] == 0} {
+    error "route_repair: no library cell matches HOLD_REPAIR_CELLS $::env(HOLD_REPAIR_CELLS)"
+  }
+  unset_dont_use $cells
+  repair_timing_helper -skip_buffer_removal -hold
+  set_dont_use $cells
+}
+
 repair_timing_helper -skip_buffer_removal -setup
 if {[env_var_exists_and_non_empty ROUTE_REPAIR_HOLD_RC_SCALE]} {
   route_repair_scale_rc $::env(ROUTE_REPAIR_HOLD_RC_SCALE)
   route_repair_report "after setup repair, at the hold scale"
-  repair_timing_helper -skip_buffer_removal -hold
+  route_repair_hold
   route_repair_report "after hold repair, at the hold scale"
   route_repair_scale_rc $::env(ROUTE_REPAIR_RC_SCALE)
 } else {
-  repair_timing_helper -skip_buffer_removal -hold
+  route_repair_hold
 }
 route_repair_legalize $res_aware congestion_post_repair_timing.rpt
 route_repair_report "after repair_timing"

@@ -35,7 +35,25 @@ estimate_parasitics -placement
 # repaired after it and before timing repair.
 repair_design_helper
 estimate_parasitics -placement
-repair_timing_helper
+# HOLD_REPAIR_CELLS, a pattern of library cells such as HB*, repairs setup
+# first and then hold with those cells taken off the don't-use list for the
+# hold repair alone. The platform's list bars ASAP7's hold buffers (HB1xp67
+# to HB4xp67) with every other *xp* cell, so hold repair otherwise strings
+# BUFx2 cells. On closure round 13's placed engine the tree stage ended
+# with 6,886 hold buffers (502 um2) without it and 2,787 HB4xp67 (284 um2)
+# with HB*, at the same setup (-92.1 ps) and hold (+2.2 ps) slack.
+if {[env_var_exists_and_non_empty HOLD_REPAIR_CELLS]} {
+  repair_timing_helper -setup
+  set hold_cells [get_lib_cells $::env(HOLD_REPAIR_CELLS)]
+  if {[llength $hold_cells] == 0} {
+    error "cts_repair: no library cell matches HOLD_REPAIR_CELLS $::env(HOLD_REPAIR_CELLS)"
+  }
+  unset_dont_use $hold_cells
+  repair_timing_helper -hold
+  set_dont_use $hold_cells
+} else {
+  repair_timing_helper
+}
 # A spare flop that the repair resized goes back to its SDFHx1
 # (scripts/spare_flops.tcl).
 source [file join [file dirname [info script]] spare_flops.tcl]
