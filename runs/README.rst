@@ -419,6 +419,26 @@ left out.
        iterations, not ended
      -
      -
+   * - engine closure round 14, round 13's global routing routed in
+       detail again, a database saved after each iteration
+     - 4a629e7
+     - detailed routing
+     -
+     -
+     -
+     - 1,366 violations after 12 iterations, still routing
+     -
+     -
+   * - engine closure round 14, tree stage with HOLD_REPAIR_CELLS=HB*
+       (variant hbexp2)
+     - 4a629e7
+     - tree
+     - -92.1
+     - -278
+     - hold +2.2
+     - 0 overflow, 23.86% at global routing; not repaired or routed
+     -
+     - 2,787 hold buffers (284.4 um2) against 6,886 (502.0 um2)
 
 Records:
 
@@ -474,6 +494,10 @@ Records:
 - closure_round13.rst: where round 12's detailed routing stuck, the
   engine placed again with cell padding, the repair's stop on a port, and
   the engine's global and detailed routing.
+- closure_round14.rst: round 13's engine routed in detail again with a
+  database saved after each iteration and a resume from it, the cells
+  where its violations gather, and the tree's hold repair with ASAP7's
+  hold buffers.
 - respin_eco.rst: the slice's metal ECO from spare cells, its routing,
   counts and timing, and its whole sign-off.
 - respin_rtl.rst: the metal respin's RTL and testbench patches, the

@@ -11,11 +11,12 @@
 # (FlexDR::main), iterations 0 to 2, which in a new run rip up every net,
 # run in its incremental mode when nets are already routed: they keep every
 # routed net and route only nets without wires. Repair of the violations
-# starts at iteration 3. drt_snapshot/done.txt holds how many iterations the databases
-# of the folder follow on from, so that a run that is resumed more than once
-# still ends after DETAILED_ROUTE_END_ITERATION iterations in all. This
-# differs from one uninterrupted run: the resumed run starts its schedule of
-# window sizes and costs at iteration 3, not where the stopped run was.
+# starts at iteration 3. drt_snapshot/done.txt holds how many iterations
+# the databases of the folder follow on from, so that a run that is resumed
+# more than once still ends after DETAILED_ROUTE_END_ITERATION iterations
+# in all. This differs from one uninterrupted run: the resumed run starts
+# its schedule of window sizes and costs at iteration 3, not where the
+# stopped run was.
 utl::set_metrics_stage "detailedroute__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
 

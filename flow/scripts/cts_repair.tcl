@@ -41,7 +41,7 @@ estimate_parasitics -placement
 # to HB4xp67) with every other *xp* cell, so hold repair otherwise strings
 # BUFx2 cells. On closure round 13's placed engine the tree stage ended
 # with 6,886 hold buffers (502 um2) without it and 2,787 HB4xp67 (284 um2)
-# with HB*, at the same setup (-92.1 ps) and hold (+2.2 ps) slack.
+# with HB*, at -92.1 ps of setup and +2.2 ps of hold in both.
 if {[env_var_exists_and_non_empty HOLD_REPAIR_CELLS]} {
   repair_timing_helper -setup
   set hold_cells [get_lib_cells $::env(HOLD_REPAIR_CELLS)]
