@@ -436,7 +436,8 @@ left out.
      - -92.1
      - -278
      - hold +2.2
-     - 0 overflow, 23.86% at global routing; not repaired or routed
+     - 0 overflow, 23.86% at global routing; repaired to -70.2 ps
+       (TNS -4.31 ns), hold -6.3 ps, 2,944 hold buffers; not routed
      -
      - 2,787 hold buffers (284.4 um2) against 6,886 (502.0 um2)
 

@@ -241,22 +241,54 @@ to the scratch run's. Hold buffers below are the cells named
      - 44.0%, 8.3
 
 Global routing of that tree in the same variant folder (``do-5_1_grt``,
-14 threads, from 16:31 beside the router, 42 minutes) ended without
-overflow at 23.86% usage and 1,708,437 um, against round 13's 24.13% and
-1,732,216 um. The repair after it with ``HOLD_REPAIR_CELLS=HB*``
-(engine/route_repair.tcl) was running when this record was written, and
-is not judged here.
+14 threads, from 16:31 beside the router, 42 minutes) and the repair after
+it with ``HOLD_REPAIR_CELLS=HB*`` (engine/route_repair.tcl, 14 threads,
+ended at 17:25), against round 13's (runs/closure_round13.rst); slack at
+1.25 times the platform's RC:
 
-The windows read a little fuller on the routed database than at the tree
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure at global routing
+     - round 13
+     - hold buffers freed
+   * - global routing
+     - 0 overflow, 24.13%, 1,732,216 um
+     - 0 overflow, 23.86%, 1,708,437 um
+   * - before repair
+     - -189.13 ps, TNS -56.38 ns, hold -8.12 ps
+     - -170.25 ps, TNS -42.03 ns, hold -6.30 ps
+   * - after repair
+     - -86.92 ps, TNS -0.86 ns, hold -7.40 ps
+     - -70.19 ps, TNS -4.31 ns, hold -6.30 ps
+   * - hold buffers after repair
+     - 7,117 (518.8 um2)
+     - 2,944 HB4xp67 (300.5 um2)
+   * - x 140 to 220, y 2.2 to 10
+     - 70.6%, 14.2 pins per um2
+     - 65.1%, 12.4 pins per um2
+   * - x 280 to 360, y 2.2 to 10
+     - 64.4%, 12.9
+     - 59.5%, 11.2
+
+The variant's setup repair resized 1,215 cells and added 118 buffers
+(round 13: 1,697, 133 and 11 clones). Its failing paths were not sorted
+by class, and it has not been routed in detail.
+
+The windows read a little fuller after global routing than at the tree
 (70.6% against 69.7% in the densest), since the repair after global
 routing adds buffers. The freed cells take 13% to 16% of the signal pins
-out of the edge's windows with no loss of slack at the tree, but the
-densest window still holds 12.2 signal pins per um2, about what round 12's
-stuck band held.
+out of the edge's windows, with the same slack at the tree and a better
+worst slack after global routing, though a worse total (-4.31 against
+-0.86 ns). The densest window still holds 12.4 signal pins per um2, about
+what round 12's stuck band held, so whether the router converges faster
+on it is not known.
 
 Not run
 -------
 
+- The variant with the hold buffers freed was not routed in detail.
 - The engine's routing had not ended when this record was written, so
   there is still no routed engine on 4a629e7: no engine sign-off, no flat
   timing with SPEF (with or without the SRAM derate), no clock measure and
