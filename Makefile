@@ -195,7 +195,7 @@ $(ENGINE_RESULTS)/2_floorplan.odb: $(ENGINE_RESULTS)/1_synth.odb $(HUB_PIN_ORDER
 	$(call orfs,engine,do-floorplan,$(ENGINE_EARLY))
 
 $(ENGINE_RESULTS)/3_3_place_gp.odb: $(ENGINE_RESULTS)/2_floorplan.odb flow/engine/place.mk \
-		flow/engine/global_place.tcl flow/engine/edge_registers.tcl flow/engine/post_global_place.tcl flow/engine/centroid.tcl \
+		flow/engine/global_place.tcl flow/engine/edge_registers.tcl flow/engine/edge_strip.tcl flow/engine/post_global_place.tcl flow/engine/centroid.tcl \
 		flow/engine/open_channels.tcl flow/scripts/scan_enable_tree.tcl flow/scripts/spares_and_chains.tcl flow/scripts/spares.tcl \
 		flow/scripts/scan_stitch.tcl
 	$(call orfs,engine,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,$(ENGINE_EARLY))
@@ -415,6 +415,13 @@ slice-margins engine-margins: %-margins:
 slice-ci-check engine-ci-check: %-ci-check:
 	$(call orfs,$*,run,RUN_SCRIPT=$(CURDIR)/flow/scripts/ci_checks.tcl \
 		RUN_LOG_NAME_STEM=ci_checks_$(CHECK_STAGE) CHECK_STAGE=$(CHECK_STAGE))
+
+# Cell area and signal pins per um2 in windows along the south strip of a
+# level (scripts/window_density.tcl), on CHECK_STAGE's database
+.PHONY: slice-density engine-density
+slice-density engine-density: %-density:
+	$(call orfs,$*,run,RUN_SCRIPT=$(CURDIR)/flow/scripts/window_density.tcl \
+		RUN_LOG_NAME_STEM=density_$(CHECK_STAGE) CHECK_STAGE=$(CHECK_STAGE))
 
 slice-image engine-image: %-image:
 	$(call orfs,$*,run,RUN_SCRIPT=$(CURDIR)/flow/scripts/save_image.tcl \

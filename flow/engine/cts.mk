@@ -76,3 +76,17 @@ export PORT_PAD_LATE = 38
 # after global routing ended at -50.4 ps and -0.21 ns against -52.7 ps and
 # -2.11 ns (closure round 10).
 export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_SL
+
+# Hold repair with ASAP7's hold buffers
+# The platform's don't-use list bars the HB cells with every other *xp*
+# cell, so hold was repaired with buffers of the ordinary sizes: 6,886 at
+# the tree and 7,117 after global routing in closure round 13, 843 of them
+# in the densest window of the south band (x 140 to 220 um, y 2.2 to
+# 10 um, 70.6% of cell area and 14.2 signal pins per um2 at global
+# routing), where most of detailed routing's violations stayed. With the
+# HB cells freed for hold repair alone, on the same placement, the tree
+# came out at the same setup and hold with 2,787 HB4xp67, and that window
+# at 65.1% and 12.4 pins per um2 after the repair after global routing
+# (closure round 14). scripts/cts_repair.tcl and engine/route_repair.tcl
+# read it.
+export HOLD_REPAIR_CELLS = HB*

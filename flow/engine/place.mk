@@ -46,3 +46,18 @@ export SCAN_CHAINS = 16
 # Slew and capacitance margins, as in the slice
 export SLEW_MARGIN = 15
 export CAP_MARGIN = 15
+
+# Strip above the south edge
+# Global placement may use 90% of the sites in the 11 um above the core's
+# south edge (engine/edge_strip.tcl). On the same floorplan, with the
+# tree's hold repair on ASAP7's hold buffers in both, closure round 15
+# judged it at global routing against no strip: 1,464,402 um of global
+# routes against 1,708,437, no overflow in either, setup after the repair
+# -38.4 ps (TNS -2.77 ns) against -70.2 ps (-4.31 ns), hold -6.3 ps in
+# both, and the densest 80 um window at 2.2 to 10 um 59.1% of cell area
+# and 12.7 signal pins per um2 against 66.4% and 13.9. At 80%, the
+# strip's logic moved above it, to 18 to 34 um, and setup at the tree read
+# -192.1 ps (TNS -15.2 ns) against -92.1 ps, most of the total on the paths
+# from fab_wr_ready to the write FIFOs' pin registers.
+export EDGE_STRIP_DENSITY = 90
+export EDGE_STRIP_HEIGHT = 11
