@@ -58,6 +58,7 @@ export CAP_MARGIN = 15
 # and 12.7 signal pins per um2 against 66.4% and 13.9. At 80%, the
 # strip's logic moved above it, to 18 to 34 um, and setup at the tree read
 # -192.1 ps (TNS -15.2 ns) against -92.1 ps, most of the total on the paths
-# from fab_wr_ready to the write FIFOs' pin registers.
+# from fab_wr_ready to the write FIFOs' pin registers, and global routing
+# ended with 17 overflow on 2,576,894 um.
 export EDGE_STRIP_DENSITY = 90
 export EDGE_STRIP_HEIGHT = 11
