@@ -402,7 +402,8 @@ proc scan_loads {net} {
       set master [[$inst getMaster] getName]
       if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
         lappend found [list flop $inst]
-      } elseif {[string match BUF* $master]} {
+      } elseif {[regexp {^(BUF|HB)} $master]} {
+        # HB cells are ASAP7's hold buffers (HOLD_REPAIR_CELLS)
         set output [[$inst findITerm Y] getNet]
         if {$output ne "NULL"} {
           lappend pending $output
