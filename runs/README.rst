@@ -440,6 +440,66 @@ left out.
        (TNS -4.31 ns), hold -6.3 ps, 2,944 hold buffers; not routed
      -
      - 2,787 hold buffers (284.4 um2) against 6,886 (502.0 um2)
+   * - engine closure round 15, hold buffers freed, no strip (variant hb)
+     - 4a629e7
+     - global routing, repaired
+     - -70.2
+     - -4,306
+     - hold -6.3
+     - 0 overflow, 23.86%, 1,708,437 um; round 14's variant to the
+       picosecond
+     - 72,347
+     -
+   * - engine closure round 15, strip above the south edge at 80%
+       (variant strip)
+     - 4a629e7
+     - tree
+     - -192.1
+     - -15,236
+     - hold +8.0
+     - 17 overflow left, 35.70%, 2,576,894 um at global routing; not
+       repaired
+     -
+     -
+   * - engine closure round 15, strip at 90%, hold buffers freed
+     - 4a629e7
+     - global routing, repaired
+     - -38.4
+     - -2,770
+     - hold -6.3
+     - 0 overflow, 20.47%, 1,464,402 um
+     - 69,169
+     -
+   * - engine closure round 15, strip at 90%, routed
+     - 4a629e7
+     - detailed routing, as extracted
+     - -58.0
+     - -3,322
+     - hold -18.4
+     - 0 violations after 17 iterations (1 h 31 min); 48 pins over a slew
+       or capacitance limit
+     -
+     -
+   * - engine closure round 15, sign-off of the routed engine
+     - 4a629e7
+     - routed
+     - -58.0
+     - -1,883
+     - hold -18.4 (-14.9 at FF)
+     - drc clean on 330 of 1,650 windows; SIGNOFF OPEN on ir (7.60%),
+       slack, clocks (45.48 ps of port skew) and electrical (48 slew pins)
+     - 58,220 in the final netlist
+     - 9,383.8
+   * - flat, closure round 15, flow/flat_timing.sh with the SRAM derate
+     - 4a629e7
+     - routed
+     - -82.1
+     - -738
+     - hold -20.2
+     - func mode; hold -28.0 at SS; flat clock 534.3 ps mean, 164.4 ps
+       skew at SS
+     -
+     -
 
 Records:
 
@@ -499,6 +559,10 @@ Records:
   database saved after each iteration and a resume from it, the cells
   where its violations gather, and the tree's hold repair with ASAP7's
   hold buffers.
+- closure_round15.rst: both levels built again on a new machine, the
+  engine's hold repair on ASAP7's hold buffers and a placement cap on
+  the strip above its south edge, judged at global routing, and the
+  engine's detailed routing, which ended without violations.
 - respin_eco.rst: the slice's metal ECO from spare cells, its routing,
   counts and timing, and its whole sign-off.
 - respin_rtl.rst: the metal respin's RTL and testbench patches, the

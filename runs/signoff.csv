@@ -1,20 +1,20 @@
 name,figure,value
-engine,bench_read_bytes_per_cycle,110
-engine,bench_tile_cycles,40
-engine,bench_write_bytes_per_cycle,111
-engine,cell_area_um2,10498.3
+engine,bench_read_bytes_per_cycle,112
+engine,bench_tile_cycles,39
+engine,bench_write_bytes_per_cycle,113
+engine,cell_area_um2,9383.82
 engine,core_area_um2,161159
 engine,die_area_um2,162934
 engine,excepted_endpoints,8
 engine,exceptions,6
-engine,hold_slack_ns,-0.038464
+engine,hold_slack_ns,-0.018379
 engine,max_delays_ns,0.909
 engine,period_ns,0.909
-engine,power_mw,508.766
-engine,setup_slack_ns,-0.16525
+engine,power_mw,574.895
+engine,setup_slack_ns,-0.057959
 engine,synth_cells,36860
-engine,timed_endpoints,55844
-engine,wire_length_um,1.49654e+06
+engine,timed_endpoints,55868
+engine,wire_length_um,1.36275e+06
 slice,bench_read_bytes_per_cycle,112
 slice,bench_tile_cycles,39
 slice,bench_write_bytes_per_cycle,113
