@@ -466,8 +466,15 @@ passed. signoff/pending now lists these as engine_respin rows, the
 frozen one as a 'tool:' row, with cmp's equality of the two databases
 standing in for it.
 
-The run's drc was still in progress (126 of 330 windows) when this
-record was first written.
+It ended at 00:22 (72 minutes beside CI) with::
+
+    SIGNOFF FAIL engine_respin (not signed off): 24 passed; failed: frozen, ir, slack, clocks, electrical, goals; not applicable: antenna, rebuilt, faults, record
+
+drc passed on 330 of 1,650 windows, and levels passed on the respin
+slice's run. The goals cells_added, cells_removed, cells_resized and
+cells_moved erred for want of the figures that frozen gives, so they
+too stand as a 'tool:' row (engine_respin:goals). The run was started
+before the engine_respin rows were written.
 
 The eight paths from the slices' stat_ptr_err through u_regs's PTR_ERR
 register, timed in a scratch session on that database with the respin

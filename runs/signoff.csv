@@ -15,6 +15,22 @@ engine,setup_slack_ns,-0.057959
 engine,synth_cells,36860
 engine,timed_endpoints,55868
 engine,wire_length_um,1.36275e+06
+engine_respin,bench_read_bytes_per_cycle,112
+engine_respin,bench_tile_cycles,39
+engine_respin,bench_write_bytes_per_cycle,113
+engine_respin,cell_area_um2,9383.82
+engine_respin,core_area_um2,161159
+engine_respin,die_area_um2,162934
+engine_respin,excepted_endpoints,8
+engine_respin,exceptions,6
+engine_respin,hold_slack_ns,-0.018353
+engine_respin,max_delays_ns,0.909
+engine_respin,period_ns,0.909
+engine_respin,power_mw,574.899
+engine_respin,setup_slack_ns,-0.057959
+engine_respin,synth_cells,36860
+engine_respin,timed_endpoints,55868
+engine_respin,wire_length_um,1.36275e+06
 slice,bench_read_bytes_per_cycle,112
 slice,bench_tile_cycles,39
 slice,bench_write_bytes_per_cycle,113
